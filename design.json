@@ -1,0 +1,88 @@
+{
+  "top": "dunefield_prach",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/profile_memory.sv",
+    "rtl/covariance_memory.sv",
+    "rtl/sample_loader.sv",
+    "rtl/ifft_engine.sv",
+    "rtl/power_streamer.sv",
+    "rtl/covariance_engine.sv",
+    "rtl/eigen_engine.sv",
+    "rtl/partition_control.sv",
+    "rtl/prach_partition.sv",
+    "rtl/reset_pipeline.sv",
+    "rtl/ingress_router.sv",
+    "rtl/pass_through.sv",
+    "rtl/power_combiner.sv",
+    "rtl/candidate_picker.sv",
+    "rtl/eigen_combiner.sv",
+    "rtl/detector.sv",
+    "rtl/report_queue.sv",
+    "rtl/dunefield_prach.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dunefield_prach_tb",
+    "files": [
+      "tb/dunefield_prach_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=roots",
+      "+test=multi",
+      "+test=configs +stall=1",
+      "+test=short +report_hold=1",
+      "+test=early_words",
+      "+test=edge",
+      "+test=malformed +stall=1",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=unconfigured"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prach_model.py",
+  "macros": [
+    {
+      "name": "fakeram7_256x32",
+      "model": "sim/fakeram7_256x32.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "sim/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dunefield_prach_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_occasion_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
