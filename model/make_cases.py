@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py: test vectors for the block and partition testbenches
+# ============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import prach_model as model
+
+CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+
+NOISE      = 100
+FACTOR     = 1024
+ZONE_WIDTH = 13
+FULL_SCALE = 40000
+
+# ============================================================================
+# Occasion building blocks
+# ============================================================================
+
+
+def spread_antennas(per_partition, skip=()):
+    return [8 * p + (p + 5 * i) % 8 for p in range(8) if p not in skip for i in range(per_partition)]
+
+
+def ordered(rng, pairs, order):
+    if order == "bin":
+        return sorted(pairs, key=lambda pair: (pair[1], pair[0]))
+    if order == "shuffle":
+        pairs = list(pairs)
+        rng.shuffle(pairs)
+    return pairs
+
+
+def samples(rng, root, antennas, preambles, noise=NOISE, order="antenna", bins=range(model.BINS)):
+    spectra = model.antenna_spectra(rng, root, antennas, preambles, noise)
+    pairs = ordered(rng, [(a, k) for a in antennas for k in bins], order)
+    return [model.sample_word(a, k, *spectra[a][k]) for a, k in pairs]
+
+
+def coherent_samples(root, antennas, amplitude, shift):
+    shape = model.preamble_spectrum(root, 1, 0, shift)
+    return [model.sample_word(a, k, *model.quantize(amplitude * shape[k]))
+            for a in antennas for k in range(model.BINS)]
+
+
+# ignored fields set
+def with_junk(rng, word):
+    kind = word >> 62
+    if kind == model.KIND_SAMPLE:
+        return word | (rng.getrandbits(16) << 32)
+    if kind == model.KIND_CONFIG:
+        return word | rng.getrandbits(22)
+    if kind == model.KIND_END:
+        return word | rng.getrandbits(62)
+    return word
+
+
+END = model.end_word()
+
+# ============================================================================
+# Top-level cases
+# ============================================================================
+
+
+def case_workload():
+    rng = random.Random(101)
+    everyone = range(model.ANTENNAS)
+    words = [END, model.config_word(22, ZONE_WIDTH, FACTOR, 0x11)]
+    words += samples(rng, 22, everyone, [(400, ZONE_WIDTH, 3, 2.4)])
+    words += [END]
+    words += samples(rng, 22, everyone, [(500, ZONE_WIDTH, 1, 0.0), (250, ZONE_WIDTH, 8, 6.7)], order="bin")
+    words += [END, model.config_word(97, 17, FACTOR, 0x12)]
+    words += samples(rng, 97, everyone,
+                     [(600, 17, 0, 3.0), (300, 17, 3, 9.2), (200, 17, 6, 1.5)], order="shuffle")
+    words += [END]
+    words += samples(rng, 97, everyone, [(350, 17, 2, 12.0), (350, 17, 5, 4.0)])
+    words += [END]
+    return "four full occasions of 64 antennas", words
+
+
+def case_roots():
+    rng = random.Random(102)
+    antennas = spread_antennas(2)
+    words = [END]
+    for root, zone, delay, tag in ((22, 4, 5.0, 0x21), (87, 7, 2.0, 0x22), (138, 1, 9.0, 0x23)):
+        words += [model.config_word(root, ZONE_WIDTH, FACTOR, tag)]
+        words += samples(rng, root, antennas, [(600, ZONE_WIDTH, zone, delay)], order="shuffle")
+        words += [END]
+    return "delayed preambles on roots 22, 87 and 138", words
+
+
+def case_multi():
+    rng = random.Random(103)
+    antennas = spread_antennas(2)
+    amplitudes = (1000, 700, 500, 350)
+    places = ((1, 2.0), (4, 7.5), (7, 0.0), (9, 10.0))
+    words = [END, model.config_word(33, ZONE_WIDTH, FACTOR, 0x30)]
+    for count in (2, 3, 4):
+        preambles = [(amplitudes[i], ZONE_WIDTH, *places[i]) for i in range(count)]
+        words += samples(rng, 33, antennas, preambles, order="bin")
+        words += [END]
+    return "two, three and four preambles of unequal power", words
+
+
+def case_configs():
+    rng = random.Random(104)
+    antennas = spread_antennas(2)
+    first = (22, 13, 1024)
+    second = (61, 20, 1536)
+    words = [END]
+
+    words += [model.config_word(*first, 0xA1)]
+    occasion = samples(rng, first[0], antennas, [(500, first[1], 5, 3.0)])
+    words += occasion[:1] + [model.config_word(*second, 0xB2)] + occasion[1:] + [END]
+
+    words += samples(rng, second[0], antennas, [(500, second[1], 3, 11.0)], order="bin")
+    words += [END]
+
+    words += [model.config_word(*first, 0xA3)]
+    occasion = samples(rng, first[0], antennas, [(500, first[1], 8, 1.0)], order="shuffle")
+    words += occasion[:1] + [model.config_word(*second, 0xB4)] + occasion[1:] + [END]
+
+    words += samples(rng, second[0], antennas, [(500, second[1], 6, 0.0)])
+    words += [END]
+    return "alternating configurations, one sent after a first sample", words
+
+
+def case_short():
+    rng = random.Random(105)
+    many = [(900 - 60 * i, ZONE_WIDTH, i + 1, 1.0) for i in range(8)]
+    words = [END, model.config_word(45, ZONE_WIDTH, 256, 0x50)]
+
+    words += samples(rng, 45, [3, 20, 41, 62], many, noise=20)
+    words += [END, END]
+
+    partial = samples(rng, 45, [9], [(800, ZONE_WIDTH, 2, 0.0)], bins=range(40, 50))
+    words += partial + [model.sample_word(9, 44, 12000, -12000)] + [END]
+
+    words += samples(rng, 45, spread_antennas(1), many, noise=20, order="shuffle")
+    words += [END, END]
+    return "short and empty occasions back to back", words
+
+
+def case_early_words():
+    rng = random.Random(106)
+    antennas = spread_antennas(2)
+    words = [END, model.config_word(22, ZONE_WIDTH, FACTOR, 0x61)]
+    words += samples(rng, 22, antennas, [(500, ZONE_WIDTH, 2, 4.0)])
+    words += [END]
+    occasion = samples(rng, 22, antennas, [(500, ZONE_WIDTH, 6, 8.0)], order="bin")
+    words += occasion[:1] + [model.config_word(70, ZONE_WIDTH, FACTOR, 0x62)] + occasion[1:]
+    words += [END, END]
+    words += samples(rng, 70, spread_antennas(1), [(700, ZONE_WIDTH, 0, 3.0)])
+    words += [END]
+    return "next occasion's words right after end words", words
+
+
+def case_edge():
+    rng = random.Random(107)
+    words = [END, model.config_word(22, ZONE_WIDTH, FACTOR, 0x71)]
+    words += samples(rng, 22, spread_antennas(2, skip=(5,)), [(500, ZONE_WIDTH, 3, 6.0)])
+    words += [END, END]
+    words += [model.config_word(22, 0, FACTOR, 0x72)]
+    words += samples(rng, 22, spread_antennas(2), [(500, ZONE_WIDTH, 5, 4.0)], order="bin")
+    words += [END, model.config_word(22, ZONE_WIDTH, FACTOR, 0x73)]
+    words += coherent_samples(22, spread_antennas(1), FULL_SCALE, 2 * ZONE_WIDTH + 3.0)
+    words += [model.sample_word(0, 7, -32768, -32768), model.sample_word(9, 8, 32767, 32767)]
+    words += [END]
+    return "silent partition, empty occasion, zone width 0, full scale", words
+
+
+def case_malformed():
+    rng = random.Random(108)
+    antennas = spread_antennas(1)
+    bad = [
+        model.malformed_word(rng.getrandbits(62)),
+        model.sample_word(4, 139, 100, 100),
+        model.sample_word(4, 255, -5, 5),
+        model.config_word(0, ZONE_WIDTH, FACTOR, 0xEE),
+        model.config_word(139, ZONE_WIDTH, FACTOR, 0xEE),
+        model.config_word(255, ZONE_WIDTH, FACTOR, 0xEE),
+        model.config_word(22, 139, FACTOR, 0xEE),
+        model.config_word(22, 255, FACTOR, 0xEE),
+    ]
+    words = [with_junk(rng, END), model.config_word(22, ZONE_WIDTH, FACTOR, 0x81)]
+
+    occasion = [with_junk(rng, w) for w in samples(rng, 22, antennas, [(600, ZONE_WIDTH, 4, 2.0)])]
+    words += bad[:2]
+    for word in bad[2:]:
+        occasion.insert(rng.randrange(1, len(occasion)), word)
+    words += occasion + [with_junk(rng, END)]
+
+    occasion = samples(rng, 22, antennas, [(600, ZONE_WIDTH, 7, 5.0)], order="shuffle")
+    for _ in range(40):
+        occasion.insert(rng.randrange(1, len(occasion)), model.malformed_word(rng.getrandbits(62)))
+    words += occasion + [END]
+
+    words += samples(rng, 22, antennas, [(600, ZONE_WIDTH, 2, 1.0)]) + [END]
+    return "every malformed kind and a dropped count past 31", words
+
+
+def case_reset_tail():
+    rng = random.Random(109)
+    antennas = spread_antennas(1)
+    tail = samples(rng, 5, range(40, 48), [(600, ZONE_WIDTH, 2, 0.0)], bins=range(60, model.BINS))
+    tail.insert(100, model.config_word(5, ZONE_WIDTH, FACTOR, 0x77))
+    tail.insert(200, model.malformed_word(rng.getrandbits(62)))
+    words = tail + [END]
+
+    words += samples(rng, 1, antennas, [(600, ZONE_WIDTH, 3, 0.0)]) + [END]
+    words += [model.config_word(22, ZONE_WIDTH, FACTOR, 0x91)]
+    words += samples(rng, 22, antennas, [(600, ZONE_WIDTH, 4, 3.0)], order="bin") + [END]
+    words += samples(rng, 22, antennas, [(600, ZONE_WIDTH, 9, 0.0)]) + [END]
+    return "interrupted occasion's tail, then normal occasions", words
+
+
+def case_unconfigured():
+    rng = random.Random(110)
+    antennas = spread_antennas(2)
+    words = [END]
+    words += samples(rng, 1, antennas, [(600, ZONE_WIDTH, 2, 5.0)])
+    words += [model.malformed_word(0), END]
+    occasion = samples(rng, 1, antennas, [(600, ZONE_WIDTH, 6, 1.0)], order="bin")
+    words += occasion[:1] + [model.config_word(22, ZONE_WIDTH, FACTOR, 0xA5)] + occasion[1:]
+    words += [END]
+    words += samples(rng, 22, antennas, [(600, ZONE_WIDTH, 3, 2.0)]) + [END]
+    return "occasions before any configuration word", words
+
+
+TOP_CASES = {
+    "workload":     case_workload,
+    "roots":        case_roots,
+    "multi":        case_multi,
+    "configs":      case_configs,
+    "short":        case_short,
+    "early_words":  case_early_words,
+    "edge":         case_edge,
+    "malformed":    case_malformed,
+    "reset_tail":   case_reset_tail,
+    "unconfigured": case_unconfigured,
+}
+
+# ============================================================================
+# Partition cases
+# ============================================================================
+
+
+def spectrum_entries(spectra, pairs=None):
+    if pairs is None:
+        pairs = [(a, k) for a in sorted(spectra) for k in range(model.BINS)]
+    return [(a, k, *spectra[a][k]) for a, k in pairs]
+
+
+def partition_occasion(root, entries):
+    partition = model.Partition()
+    partition.start(root)
+    for entry in entries:
+        partition.sample(*entry)
+    bins, _ = model.pick_candidates(partition.end())
+
+    events = [model.start_event(root)]
+    events += [model.sample_event(*entry) for entry in entries]
+    events += [model.end_event()]
+    events += [model.candidate_event(n) for n in bins]
+    return events
+
+
+def part_basic():
+    rng = random.Random(201)
+    antennas = [0, 3, 7]
+    spectra = model.antenna_spectra(rng, 22, antennas, [(900, 1, 0, 0.0), (600, 1, 0, 100.0)], NOISE)
+    events = partition_occasion(22, spectrum_entries(spectra))
+
+    antennas = [1, 2, 5]
+    spectra = model.antenna_spectra(rng, 1, antennas, [(800, ZONE_WIDTH, 5, 2.0)], NOISE)
+    pairs = [(a, k) for a in antennas for k in range(model.BINS) if (a, k) != (2, 17)]
+    entries = spectrum_entries(spectra, ordered(rng, pairs, "shuffle"))
+    entries.insert(200, (5, 64, -20000, 15000))
+    events += partition_occasion(1, entries)
+    return "two occasions on a few antennas", events
+
+
+def part_full():
+    shape = model.preamble_spectrum(22, ZONE_WIDTH, 2, 5.0)
+    spectra = {a: [model.quantize(FULL_SCALE * x) for x in shape] for a in range(8)}
+    return "eight antennas at full scale with a strong preamble", partition_occasion(22, spectrum_entries(spectra))
+
+
+def part_silent():
+    return "an occasion without samples", partition_occasion(22, [])
+
+
+PARTITION_CASES = {
+    "basic":  part_basic,
+    "full":   part_full,
+    "silent": part_silent,
+}
+
+# ============================================================================
+# Files
+# ============================================================================
+
+
+def hex_text(description, words, digits):
+    lines = [f"// generated by model/make_cases.py ({description}); do not edit", f"{len(words):0{digits}x}"]
+    lines += [f"{word:0{digits}x}" for word in words]
+    return "\n".join(lines) + "\n"
+
+
+def build_cases():
+    files = {}
+    for name, build in TOP_CASES.items():
+        description, words = build()
+        files[f"{name}.ingress.hex"] = hex_text(description, words, 16)
+        files[f"{name}.report.hex"] = hex_text(description, model.run_block(words), 8)
+    for name, build in PARTITION_CASES.items():
+        description, events = build()
+        power, eigen = model.run_partition(events)
+        files[f"part_{name}.in.hex"] = hex_text(description, events, 16)
+        files[f"part_{name}.power.hex"] = hex_text(description, power, 9)
+        files[f"part_{name}.eigen.hex"] = hex_text(description, eigen, 9)
+    return files
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for name, text in sorted(build_cases().items()):
+        with open(os.path.join(CASE_DIR, name), "w") as handle:
+            handle.write(text)
+        print(f"{name:28s} {int(text.splitlines()[1], 16):6d} words")
+
+
+if __name__ == "__main__":
+    main()
