@@ -56,19 +56,20 @@ stitched after placement.
 The two top bits of an ingress word give its kind, as the following table
 shows. Fields not listed are ignored.
 
-====== ============== ========================================================
+======= ============== ========================================================
 [63:62] Kind          Fields
-====== ============== ========================================================
-01     sample         antenna [61:56], bin [55:48], re [31:16], im [15:0]
-10     configuration  root u [61:54], zone width [53:46], threshold factor
-                      [45:30], occasion tag [29:22]
-11     occasion end   none
-00     malformed      none
-====== ============== ========================================================
+======= ============== ========================================================
+01      sample         antenna [61:56], bin [55:48], re [31:16], im [15:0]
+10      configuration  root u [61:54], zone width [53:46], threshold factor
+                       [45:30], occasion tag [29:22]
+11      occasion end   none
+00      malformed      none
+======= ============== ========================================================
 
 A sample is malformed when its bin is above 138. A configuration word is
 malformed when its root is 0 or above 138, or its zone width is above 138.
-Malformed words are accepted, dropped and counted (section 5.4).
+Malformed words are accepted, dropped and counted (section 6). A malformed
+word never opens an occasion.
 
 The zone width is the cyclic-shift spacing N_CS in root-sequence samples. The
 threshold factor is unsigned with 8 fractional bits. The occasion tag is
@@ -108,7 +109,8 @@ repeated sample for the same antenna and bin overwrites the earlier one.
 
 Until a configuration word has taken effect after reset, occasions are
 unconfigured. An unconfigured occasion is processed with root 1 and reports
-only its trailer, with the unconfigured flag set and a detection count of zero.
+only its trailer, with the unconfigured flag set, tag 0 and a detection count
+of zero. Its dropped count and noise fields are filled as for any occasion.
 
 4.5 Admission and report space
 ------------------------------
@@ -134,7 +136,8 @@ rising edge that samples core_rst_n low.
 After reset the router discards every ingress word up to and including the
 first occasion end word, because the front end may have been in the middle of
 an occasion. Those words are accepted (ingress_ready high once the partitions
-are free) but neither counted nor reported. The configuration is unconfigured
+are free) but neither counted nor reported, and a configuration word among
+them is ignored. The configuration is unconfigured
 after reset (section 4.4). The pass-through is not reset.
 
 5. Processing

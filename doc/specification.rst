@@ -1,0 +1,544 @@
+.. ===========================================================================
+.. specification.rst: floorplan, clocking, budgets and power plan
+.. ===========================================================================
+
+=============================
+dunefield-prach specification
+=============================
+
+1. Design
+=========
+
+dunefield-prach is the 64-antenna eigenvalue PRACH detector of a 64T64R
+massive-MIMO baseband SoC. It takes the short-preamble spectra of 64 antennas
+from the FFT front end, correlates each with the configured root sequence and
+forms 256-bin delay profiles. From the summed power it picks eight candidate
+delays, measures the largest eigenvalue of the 64-antenna spatial covariance
+at each candidate as a sum over eight groups of eight antennas, and reports
+every candidate whose eigenvalue exceeds the noise threshold. A 528-bit uplink
+sample bus from the fronthaul block to the equalizer passes through the block
+with exactly three register stages.
+
+The block is built in ASAP7 for core_clk at 1.125 GHz and is signed off at SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C). It has two levels. The hardened
+partition ``prach_partition`` serves eight antennas and is placed eight times,
+as ``u_partition_0`` to ``u_partition_7``. The top level ``dunefield_prach``
+holds the spine logic, the pass-through and the eight partitions. Antenna
+``a`` is served by partition ``a[5:3]`` as its local antenna ``a[2:0]``.
+
+The ports, word formats, sequences and the exact arithmetic of every stage
+are given in the interface specification. This document gives the
+implementation plan and derives its sizes and margins. The main figures are
+listed in the following table.
+
+=============================== ======================= =====================
+Figure                          Value                   Basis
+=============================== ======================= =====================
+Clock period                    0.888 ns (1.126 GHz)    target 1.125 GHz
+Cells, partition                24,000 (est.)           section 2
+Cells, top level's own           14,000 (est.)           section 2
+Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000
+SRAM macros                     80                      8 x (8 + 2)
+Cycles per occasion             18,962 (est.)           section 3, limit 48,000
+Partition outline               116.1 x 116.1 um (est.) section 5.1
+Die                             272.2 x 502.4 um (est.) section 5.3
+Clock insertion delay           480 ps (budget)         limit 595 ps
+Clock skew                      80 ps (budget)          limit 100 ps
+Power at TT                     206 mW (est.)           section 9.1
+Static IR drop per rail         2% (0.6% + 1.4%)        section 9.2
+=============================== ======================= =====================
+
+2. Units
+========
+
+The partition's units are listed in the following table in data-flow order,
+with the region that each takes in the floorplan (section 5.2). Each engine
+has its own clock gate.
+
+================== ============================================= ======== ==================
+Unit               Function                                      Cells    Region
+                                                                 (est.)
+================== ============================================= ======== ==================
+sample_loader      root reference multiply, profile load         2,500    port side
+ifft_engine        256-point inverse FFT in place, over the      5,000    band between the
+                   eight profile memories                                 macro rows
+power_streamer     per-bin power over the eight antennas         3,500    west mouth of band
+covariance_engine  8 x 8 covariance over each candidate window   4,000    west mouth of band
+eigen_engine       power method and Rayleigh quotient            5,000    port side
+partition_control  occasion sequencer, memory arbitration,       4,000    port edge
+                   port registers
+profile_memory     fakeram7_256x32 wrapper, eight instances      macro    macro rows
+covariance_memory  fakeregfile_128x64 wrapper, two instances     macro    macro rows
+clock_gate         ICGx1_ASAP7_75t_R wrapper                     5        beside each engine
+================== ============================================= ======== ==================
+
+BUTTERFLY_UNITS is 1 or 2. It is set after the first synthesis to the value
+whose cell count lies nearest the planned 24,000 cells. The Rayleigh quotient
+is taken by a sequential divider.
+
+The top level's own units are listed in the following table. They stand in
+the spine at the places given in the table.
+
+================ =============================================== ========= ========
+Unit             Function                                        Place     Cells
+                                                                           (est.)
+================ =============================================== ========= ========
+reset_pipeline   registered reset, equal depth to each partition north     100
+ingress_router   port register, word decode, configuration       north to  2,000
+                 shadow registers, sample distribution           centre
+pass_through     528 bits, three register stages                 north,    1,600
+                                                                 centre,
+                                                                 south
+power_combiner   eight-input adder of the power streams, total   centre    2,500
+candidate_picker peak search and candidate broadcast             centre    2,500
+eigen_combiner   sum of the eight partitions' eigenvalues        centre    1,500
+detector         threshold, zone and timing advance, metric      centre    2,500
+report_queue     16-entry queue and port register                south     1,300
+================ =============================================== ========= ========
+
+3. Occasion schedule and throughput
+===================================
+
+Every partition runs the phases of an occasion in lockstep with the others.
+The cycles of each phase are listed in the following table for one and for
+two butterfly units, with the ingress delivering one word a cycle. The eigen
+phase of an occasion overlaps the root setup and load of the next one and is
+not counted.
+
+================================================ ============ ============
+Phase                                            1 unit       2 units
+================================================ ============ ============
+root setup (ROOT_SETUP_CYCLES)                   160          160
+load: 64 x 139 samples, configuration, end word  8,898        8,898
+inverse FFT: 8 stages of 1,024 butterflies       8,320        4,224
+power stream: 256 bins and pipeline              264          264
+candidate pick and broadcast                     20           20
+covariance: 64 vectors x 32 words, two memories  1,034        1,034
+clear of the profile memories                    256          256
+profile_free to ingress open (est.)              10           10
+Total per occasion                               18,962       14,866
+eigen phase, overlapped (est.)                   3,000        3,000
+================================================ ============ ============
+
+One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
+butterflies and 16 cycles of drain) and 528 with two. A butterfly needs two
+reads and two writes of one single-port profile memory. Interleaved over the
+eight memories, one unit uses half of each memory's cycles and two units use
+all of them, so a third unit would gain nothing.
+
+Both totals are well inside the 48,000 cycles allowed for an occasion. With
+one unit, the phases other than the load take 10,064 cycles, so the occasion
+still meets 48,000 cycles when the front end delivers its 8,898 words at one
+every 4.2 cycles on average. A 0.5 ms slot holds 562,500 cycles, which is 29
+occasions with one unit against the 8 needed for two carriers. The eigen
+phase of about 3,000 cycles ends long before the next occasion's covariance
+phase, which waits for it, so it never stretches the schedule. The top
+testbench's run test=workload measures the figure as ``bench_occasion_cycles``.
+
+4. Timing
+=========
+
+The period of 0.888 ns is judged at SS with 5% OCV on cells and nets and 10%
+on the SRAMs, whose only timing view is typical. What is left of a stage for
+logic and wire is derived in the following table for a register-to-register
+path inside a partition.
+
+=============================================================== ===========
+Item                                                            ps
+=============================================================== ===========
+Period                                                          888
+Setup uncertainty                                               -27
+Clock-to-output, DFFHQNx1 LVT at SS, 68 ps with 5% late derate  -71
+Setup, SDFHx1 LVT at SS (est.)                                  -35
+OCV on about 100 ps of clock path not common to both ends       -10
+Left for logic and wire, derated                                745
+Left before the 5% derate                                       710
+=============================================================== ===========
+
+At about 28 ps for an LVT NAND2 with a fanout of two at SS, 710 ps holds about
+25 gates. A 16 x 16 multiply therefore takes two stages and a complex multiply
+three, the third holding the sum, rounding and saturation. Wider products,
+such as the 32 x 16 products of the power method, are split so that no stage
+holds more than about 25 gates. Synthesis maps to LVT and RVT, and SLVT is
+used only by timing repair, within 32% of all cells.
+
+SRAM inputs come straight from registers and SRAM outputs go straight into
+registers placed beside the macro. A memory read leaves about 575 ps for the
+wire to its register (218 ps access, derated by 10%), and a write about 730
+ps, so neither limits the clock. The macros need 50 ps of hold at every
+corner. At FF that is about 30 ps of added delay on each of the 496 macro
+inputs of a partition, or up to three small buffers each. The resulting 1,500
+buffers are 2.8% of the cell area (estimate), against the limit of 10% for
+hold buffers. These figures rest on the typical-only SRAM model and are
+estimates.
+
+Paths between the spine and a partition start and end at registers. Spine
+pipeline registers stand at most 250 um apart. On these paths about 355 ps
+of the clock path is not common to both ends, so OCV takes about 35 ps of the
+stage, which leaves about 720 ps for a path that holds only wire. The
+partition's port budgets are one set, valid in all eight placed contexts. Its
+inputs take a negative minimum delay, and its outputs a minimum delay, that
+cover the spine-to-partition skew of the south pair. Hold repair on those paths then
+lands inside the partitions and not in the spine, whose vertical tracks the
+pass-through fills.
+
+5. Floorplan
+============
+
+5.1 Partition outline
+---------------------
+
+The partition outline is near square and is sized for 54% utilization,
+counted as cells, taps and macros over the core. The planned 24,000 cells
+are taken at 0.16 um2 a cell, which is typical of a pipelined ASAP7 netlist
+after scan insertion in which about a fifth of the cells are scan flops
+(SDFHx1 0.36 um2, NAND2 0.06 um2, full adder 0.20 um2). The outline is
+derived in the following table.
+
+========================================================= ===============
+Item                                                      um2
+========================================================= ===============
+Profile memories, 8 x 8.36 x 42.0                         2,809.0
+Covariance memories, 2 x 8.36 x 33.6                      561.8
+Cells, 24,000 x 0.16 (est.)                               3,840
+Taps, about 3,500 x 0.029 (est.)                          100
+Total                                                     7,311
+Core at 54%                                               13,539
+Outline, 430 rows of 0.27 um and 2,150 sites of 0.054 um  116.1 x 116.1
+========================================================= ===============
+
+The outline of 116.1 x 116.1 um gives 54.2% on the estimate. At RTL freeze the
+outline is computed again in the same way from the frozen netlist's cell
+area, and is then fixed and joins the locked limits.
+
+5.2 Partition layout
+--------------------
+
+In the master orientation every port lies on the west edge, on M4, and the
+clock pin lies at the middle of that edge. The profile memories and
+covariance memories stand in two rows along the north and south edges of the
+east part. Each row holds four profile memories and one covariance memory in
+R0 or MX, with their pins facing west into 4 um channels, so a row is 5 x
+8.36 + 5 x 4 = 61.8 um wide and 42 um tall. The band between the rows is
+61.8 x 32.1 um.
+
+Each region is sized from its cells' area to at most 65% density, and the
+first placement confirms it before the outline is fixed. The band takes only
+the inverse FFT engine and the registers on the memory side. Those are about
+5,000 cells and 880 scan flops, or 1,117 um2 in 1,984 um2 (56%, estimate).
+The power streamer and the covariance engine sit at the band's west mouth,
+and the sample loader, the eigen engine and partition_control between them
+and the port edge. The west part of 54.3 x 116.1 um then holds about 18,100
+cells, or 2,900 um2 in 6,304 um2 (46%, estimate). The partition routes on M1
+to M5, and its supply pins are its M5 straps.
+
+5.3 Die
+-------
+
+Two columns of four partitions stand on either side of a central spine 40 um
+wide. The west column, ``u_partition_0`` to ``u_partition_3`` from north to
+south, is mirrored about the spine (MY), so that its ports also face the
+spine. The east column, ``u_partition_4`` to ``u_partition_7``, is in R0. The
+channels between stacked partitions are 10 um and hold no cells. A band of 4
+um at the north and south edges keeps the partitions off the die edge and
+leaves room for the top's port pins and their buffers. The die is derived in
+the following table.
+
+=============== =================================== ===========
+Direction       Sum                                 um
+=============== =================================== ===========
+Width           2 x 116.1 + 40                      272.2
+Height          4 x 116.1 + 3 x 10 + 2 x 4          502.4
+=============== =================================== ===========
+
+The partition rows lie at the heights given in the following table,
+measured from the south edge of the die. The centre of the die (251.2 um)
+falls in the channel between rows 1 and 2.
+
+====== ==================== ================= ============
+Row    Partitions           y (um)            Clock tap y
+====== ==================== ================= ============
+0      u_partition_0, 4     382.3 to 498.4    440.35
+1      u_partition_1, 5     256.2 to 372.3    314.25
+2      u_partition_2, 6     130.1 to 246.2    188.15
+3      u_partition_3, 7     4.0 to 120.1      62.05
+====== ==================== ================= ============
+
+The top routes signals on M1 to M7 and uses M8 and M9 for supply only.
+
+5.4 Spine
+---------
+
+The spine holds, from north to south, the ingress port registers, the reset
+pipeline and the first pass-through stage, then at the centre the second
+stage, the power combiner, the candidate picker, the eigen combiner and the
+detector, and at the south end the third stage and the report queue. The
+three pass-through stages stand about 245 um apart. The pass_in and pass_out
+pins of bit ``i`` share one x position. Planned at one pin a track on M5,
+each set takes 25.3 um of the spine's 40 um edge.
+
+The busiest horizontal cut through the spine lies between row 1 and the
+centre. The vertical wires that cross it are estimated in the following
+table. Every pass-through bit crosses every cut once.
+
+======================================================== ==========
+Group                                                    Wires
+======================================================== ==========
+Pass-through                                             528
+Samples, root, start, end and candidates, both ways      140 (est.)
+Power, eigenvalues and profile_free, 4 x (37 + 37 + 1)   300
+Ingress from the north port registers to the router      66
+Reset, scan enable and scan chains                       30 (est.)
+Clock trunk at double width and spacing                  3
+Total                                                    about 1,070
+======================================================== ==========
+
+The vertical layers in M2 to M7 are M3, M5 and M7. Their tracks in 40 um are
+given in the following table, with the share assumed free of straps and of
+the spine cells' pin access.
+
+====== ========== ======== ============ ==================
+Layer  Pitch (um) Tracks   Share usable Usable tracks
+====== ========== ======== ============ ==================
+M3     0.036      1,111    50%          555
+M5     0.048      833      80%          666
+M7     0.064      625      80%          500
+Total             2,569                 1,721
+====== ========== ======== ============ ==================
+
+The busiest cut uses about 62% of the usable tracks (estimate). The margin is
+kept for the spine's own logic and for any hold buffers that still land
+there.
+
+6. Clocks
+=========
+
+6.1 Distribution
+----------------
+
+core_clk is the only clock. It enters at the north edge in the spine. A
+placed trunk runs down the spine on M7 to the centre of the die and splits
+there into a vertical H-tree. Its first branch points lie 126.1 um north and
+south of the centre, and its four row taps lie at the clock tap heights of
+section 5.3, each 189.15 um of wire from the centre. Each row tap feeds the
+clock pins of the west and east partitions of its row on M6. Trunk nets use
+double width and spacing.
+
+Inside a partition the tree starts at the clock pin, and the engine clock
+gates sit near its root. The SRAM clock pins hang on the register tree and
+not on a separate macro tree, so that a memory and the registers beside it
+have nearly the same latency on the profile-to-covariance paths. The top's
+own flops are grouped in leaf clusters, each fed from the H-tree and not from
+the clock pin, whose latency is matched to the trunk plus the partition's
+published insertion delay. The port registers at the north and south ends
+are fed from clusters of equal latency, so their arrivals stay near their
+mean, from which the port budgets count.
+
+6.2 Budget
+----------
+
+The clock budget at SS is given in the following table.
+
+======================================================= ========== ==========
+Item                                                    Budget     Limit
+======================================================= ========== ==========
+core_clk pin to partition clock pin                     230 ps
+Partition clock pin to flop or SRAM clock pin           250 ps
+Insertion delay, core_clk pin to any sink               480 ps     595 ps
+Skew inside a partition                                 25 ps
+Mismatch of the trunk and H-tree                        15 ps
+Matching of the spine leaf clusters                     25 ps
+Corner tracking of delay cells against wire             15 ps
+Skew over the whole domain                              80 ps      100 ps
+======================================================= ========== ==========
+
+The budget leaves 115 ps of margin on insertion delay and 20 ps on skew.
+Insertion delay and skew are judged at each corner on propagated arrivals
+without the OCV derates, which the slack checks already carry. The domain
+includes the SRAM clock pins and the spine flops. A table of clock arrival by
+sink class (partition flops, SRAM clock pins, spine flops) for each of the
+eight instances, at SS and FF, shows that the budget is met.
+
+7. Reset
+========
+
+core_rst_n is active low and synchronous to core_clk. It is registered at the
+north edge, carried down the spine through a pipeline of equal depth to every
+partition, and registered again inside each partition before its local
+fan-out, so every partition leaves reset in the same cycle. Every clock gate
+is enabled while its engine's local reset is asserted, so gated registers
+see the reset. Only control and valid state is reset. No port accepts a
+transfer while the logic behind it is in reset. The behaviour at each port
+during a reset and right after it is given in the following table.
+
+============================ =============================== ===================================
+Port                         During reset                    After core_rst_n rises
+============================ =============================== ===================================
+ingress_ready                low from the first edge that    low until every partition has
+                             samples core_rst_n low          cleared its profile memories, then
+                                                             high
+ingress_valid, ingress_data  ignored                         words up to and including the
+                                                             first occasion end are accepted and
+                                                             discarded
+report_valid, report_data    report_valid low                report_valid low until the first
+                                                             occasion after the discarded one
+                                                             reports
+report_ready                 ignored                         as in operation
+pass_in, pass_out            not reset, pass_out carries     unchanged
+                             pass_in three cycles late
+scan_en, scan_in, scan_out   as in operation                 as in operation
+============================ =============================== ===================================
+
+The rules above and the minimum length are set in the interface
+specification, section 4.6. The minimum of 16 cycles (RESET_MIN_CYCLES)
+covers the five-cycle reset pipeline to the partitions, one cycle for every
+clock gate to open and the clearing of every valid bit. When each valid
+register clears in the first cycle of its local reset these take seven
+cycles, and the rest is margin. The first occasion after reset is
+unconfigured until a configuration word takes effect (the interface
+specification, section 4.4).
+
+8. Modes and scan
+=================
+
+The block has the two timing modes given in the following table.
+
+====== ================== ==================== ==============================
+Mode   core_clk           scan_en              Covers
+====== ================== ==================== ==============================
+func   0.888 ns           0 by case analysis   operation and at-speed capture
+shift  5.0 ns (200 MHz)   free, timed as input scan shift and scan_en changes
+====== ================== ==================== ==============================
+
+Setup uncertainty is 27 ps and hold uncertainty 10 ps in both modes. The port
+budgets are external delays counted from the mean clock arrival at the port
+registers, and are given in the following table. The functional budgets hold
+in both modes. Minimum external delays are 0 ps on every port. Every port is
+driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+
+================================================ ============= ============
+Ports                                            func          shift
+================================================ ============= ============
+ingress_valid, ingress_data, ingress_ready       400 ps        400 ps
+report_valid, report_data, report_ready          355 ps        355 ps
+pass_in                                          490 ps        490 ps
+pass_out                                         445 ps        445 ps
+core_rst_n                                       400 ps        400 ps
+scan_en, scan_in, scan_out                       400 ps        2.0 ns
+================================================ ============= ============
+
+Scan is full and muxed. Flops are swapped to scan flops after the floorplan
+and stitched by location after a first global placement. Each partition has
+four chains and the spine four, 36 in all, and no chain crosses a partition
+boundary. The numbering of the chains is given in the interface
+specification, section 2. The clock gates take scan_en as their test enable,
+so every engine clock runs during shift. SDFHx1 has only an inverting output,
+so a chain inverts its data once for every flop, and the scan shift
+simulation must allow for each chain's length. With about 4,800 flops a
+partition, a partition chain holds about 1,200 flops and shifts in 6 us
+(estimate).
+
+9. Power
+========
+
+9.1 Estimate
+------------
+
+The power is estimated at TT (0.70 V, 25 C), the corner at which sign-off
+judges power and IR drop. Each SRAM is taken at the figure that sign-off adds
+for it, 1.5 mW for a fakeram7_256x32 and 2.5 mW for a fakeregfile_128x64. The
+logic of 24,000 cells a partition and 206,000 in all is estimated from two
+assumptions. The average activity is 0.2 output toggles per cell per cycle,
+clock buffers and gating included, and a toggle takes 1.5 fJ at 0.70 V,
+internal energy and wire load together (about 3 fF switched). The estimate is
+given in the following table.
+
+================================ ============================ ========= ===========
+Item                             Basis                        Partition Whole block
+================================ ============================ ========= ===========
+SRAMs                            8 x 1.5 + 2 x 2.5 mW         17.0 mW   136 mW
+Logic and clock (est.)           cells x 0.2 x 1.5 fJ x       8.1 mW    69.5 mW
+                                 1.125 GHz
+Leakage (est.)                   LVT and RVT, SLVT up to 32%  0.04 mW   0.3 mW
+Total (est.)                                                  25.1 mW   206 mW
+================================ ============================ ========= ===========
+
+The top's own 14,000 cells take 4.7 mW of the logic figure. At 0.70 V the
+block draws about 294 mA on each rail. Leakage at SS is about seven times
+that at TT and is still small.
+
+The power density over the die is 1.5 W/mm2 on average and 1.9 W/mm2 over a
+partition (estimate). The macro rows of stacked partitions face each other
+across the 10 um channels, so they form bands of 61.8 x 94 um along the east
+and west edges of the die. Each band holds one row of each of two
+partitions, 17 mW of SRAM power in 5,809 um2, which is 2.9 W/mm2, or 4.1
+A/mm2 at 0.70 V. These bands set the supply design.
+
+9.2 IR drop shares
+------------------
+
+Static IR drop is limited to 2% per rail in total, split as 0.6% inside a
+partition and 1.4% from the bumps to the partition pins, because the drops of
+the two levels add. Sign-off's IR check uses the supply of the typical
+corner, 0.70 V, unless its configuration names another, so the shares are
+4.2 mV and 9.8 mV. At the SS supply of 0.63 V they would be 3.8 mV and 8.8 mV.
+
+The partition's share covers the drop from its M5 straps to the cell rails
+and macro pins. With M5 straps about 5.4 um apart per rail, an M1 and M2 rail
+carries current over at most 2.7 um, and the partition's drop is estimated at
+well under 1 mV (estimate, on an assumed strap pitch). The top's share
+covers the M8 and M9 mesh, the via stacks down to the partitions' M5 straps,
+and those straps between the mesh's crossings.
+
+9.3 Bumps and straps
+--------------------
+
+Supply enters through the SoC's bump array on M9. The assumed bump pad is 16
+um square. Each rail's bumps lie on a square grid of pitch p, with the other
+rail's bumps at the centres of its squares. Sign-off is given each bump as
+feed points on the M9 straps of its rail under the pad.
+
+The M8 straps run east to west and the M9 straps north to south, each rail
+every 8 um with VDD and VSS alternating, so that at least two straps of each
+rail lie under every pad wherever it falls. The layers' resistances are 8.4
+and 8.9 ohm/um at the minimum width of 0.04 um (0.34 and 0.36 ohm/square),
+and sign-off reads M9 at about 0.4 ohm/square, which the estimate takes for
+both layers. Straps of width w at a same-rail pitch s then act as a sheet of
+0.4 s / w ohm/square.
+
+The mesh drop is estimated for a square cell of side p fed at its centre.
+The cell is taken as a disk of the same area, of radius b = p / sqrt(pi), fed
+over a radius r0 of 5 um, which is what two straps under a pad give at the
+worst alignment. With a bump current I = J p^2 at the band's current density
+J of 4.1 A/mm2 and a mesh of sheet resistance R, the drop from the feed to
+the worst point is::
+
+    dV = (I R / 2 pi) (ln(b / r0) - (1 - r0^2 / b^2) / 2)
+
+The via stacks and the partitions' M5 straps between the M8 crossings are
+taken as under 1 mV (estimate), which is added to every case. The drop for
+straps of 1.6 um at 8 um (R = 2.0 ohm/square) and for half that width is
+given in the following table against the top's share of 9.8 mV. The table
+gives each rail's pitch, the current of one bump, the formula's second
+factor, the mesh drop for each strap width and the total for 1.6 um.
+
+============ ========== ======= =============== =============== ===============
+Pitch (um)   Bump (mA)  Factor  Mesh, 0.8 um    Mesh, 1.6 um    Total, 1.6 um
+============ ========== ======= =============== =============== ===============
+40           6.6        1.03    4.4 mV          2.2 mV          3.2 mV (0.45%)
+50           10.4       1.25    8.2 mV          4.1 mV          5.1 mV (0.73%)
+60           14.9       1.42    13.5 mV         6.8 mV          7.8 mV (1.11%)
+70           20.3       1.57    20.4 mV         10.2 mV         11.2 mV (1.60%)
+============ ========== ======= =============== =============== ===============
+
+A pitch of 40 um per rail and straps of 1.6 um on M8 and M9 are chosen.
+The estimate of 3.2 mV then leaves 6.6 mV, two thirds of the share, as margin
+for what it leaves out (uneven current under the macro pins, the feed points'
+own resistance and sign-off's via resistances). A pitch of 50 um would keep
+the estimate near half the share, and 70 um fails. The width of 1.6 um is
+below the layers' maximum of 2.0 um and leaves 2.4 um to the other rail's
+strap, more than the 1.0 um spacing that wide metal needs. Over the die this
+is about 85 bumps per rail, each carrying 3.4 mA on average and 6.6 mA over
+the macro bands (estimate). The figures rest on the power estimate and the
+typical-only SRAM figures, and the IR check of the first full sign-off
+replaces them.
