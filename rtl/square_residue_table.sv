@@ -1,0 +1,155 @@
+// ============================================================================
+// square_residue_table.sv: bin squared modulo 139
+// ============================================================================
+
+module square_residue_table (
+    input  logic [7:0] bin,
+    output logic [7:0] residue
+);
+
+    always_comb begin
+        case (bin)
+            8'd0  : residue = 8'd0;
+            8'd1  : residue = 8'd1;
+            8'd2  : residue = 8'd4;
+            8'd3  : residue = 8'd9;
+            8'd4  : residue = 8'd16;
+            8'd5  : residue = 8'd25;
+            8'd6  : residue = 8'd36;
+            8'd7  : residue = 8'd49;
+            8'd8  : residue = 8'd64;
+            8'd9  : residue = 8'd81;
+            8'd10 : residue = 8'd100;
+            8'd11 : residue = 8'd121;
+            8'd12 : residue = 8'd5;
+            8'd13 : residue = 8'd30;
+            8'd14 : residue = 8'd57;
+            8'd15 : residue = 8'd86;
+            8'd16 : residue = 8'd117;
+            8'd17 : residue = 8'd11;
+            8'd18 : residue = 8'd46;
+            8'd19 : residue = 8'd83;
+            8'd20 : residue = 8'd122;
+            8'd21 : residue = 8'd24;
+            8'd22 : residue = 8'd67;
+            8'd23 : residue = 8'd112;
+            8'd24 : residue = 8'd20;
+            8'd25 : residue = 8'd69;
+            8'd26 : residue = 8'd120;
+            8'd27 : residue = 8'd34;
+            8'd28 : residue = 8'd89;
+            8'd29 : residue = 8'd7;
+            8'd30 : residue = 8'd66;
+            8'd31 : residue = 8'd127;
+            8'd32 : residue = 8'd51;
+            8'd33 : residue = 8'd116;
+            8'd34 : residue = 8'd44;
+            8'd35 : residue = 8'd113;
+            8'd36 : residue = 8'd45;
+            8'd37 : residue = 8'd118;
+            8'd38 : residue = 8'd54;
+            8'd39 : residue = 8'd131;
+            8'd40 : residue = 8'd71;
+            8'd41 : residue = 8'd13;
+            8'd42 : residue = 8'd96;
+            8'd43 : residue = 8'd42;
+            8'd44 : residue = 8'd129;
+            8'd45 : residue = 8'd79;
+            8'd46 : residue = 8'd31;
+            8'd47 : residue = 8'd124;
+            8'd48 : residue = 8'd80;
+            8'd49 : residue = 8'd38;
+            8'd50 : residue = 8'd137;
+            8'd51 : residue = 8'd99;
+            8'd52 : residue = 8'd63;
+            8'd53 : residue = 8'd29;
+            8'd54 : residue = 8'd136;
+            8'd55 : residue = 8'd106;
+            8'd56 : residue = 8'd78;
+            8'd57 : residue = 8'd52;
+            8'd58 : residue = 8'd28;
+            8'd59 : residue = 8'd6;
+            8'd60 : residue = 8'd125;
+            8'd61 : residue = 8'd107;
+            8'd62 : residue = 8'd91;
+            8'd63 : residue = 8'd77;
+            8'd64 : residue = 8'd65;
+            8'd65 : residue = 8'd55;
+            8'd66 : residue = 8'd47;
+            8'd67 : residue = 8'd41;
+            8'd68 : residue = 8'd37;
+            8'd69 : residue = 8'd35;
+            8'd70 : residue = 8'd35;
+            8'd71 : residue = 8'd37;
+            8'd72 : residue = 8'd41;
+            8'd73 : residue = 8'd47;
+            8'd74 : residue = 8'd55;
+            8'd75 : residue = 8'd65;
+            8'd76 : residue = 8'd77;
+            8'd77 : residue = 8'd91;
+            8'd78 : residue = 8'd107;
+            8'd79 : residue = 8'd125;
+            8'd80 : residue = 8'd6;
+            8'd81 : residue = 8'd28;
+            8'd82 : residue = 8'd52;
+            8'd83 : residue = 8'd78;
+            8'd84 : residue = 8'd106;
+            8'd85 : residue = 8'd136;
+            8'd86 : residue = 8'd29;
+            8'd87 : residue = 8'd63;
+            8'd88 : residue = 8'd99;
+            8'd89 : residue = 8'd137;
+            8'd90 : residue = 8'd38;
+            8'd91 : residue = 8'd80;
+            8'd92 : residue = 8'd124;
+            8'd93 : residue = 8'd31;
+            8'd94 : residue = 8'd79;
+            8'd95 : residue = 8'd129;
+            8'd96 : residue = 8'd42;
+            8'd97 : residue = 8'd96;
+            8'd98 : residue = 8'd13;
+            8'd99 : residue = 8'd71;
+            8'd100: residue = 8'd131;
+            8'd101: residue = 8'd54;
+            8'd102: residue = 8'd118;
+            8'd103: residue = 8'd45;
+            8'd104: residue = 8'd113;
+            8'd105: residue = 8'd44;
+            8'd106: residue = 8'd116;
+            8'd107: residue = 8'd51;
+            8'd108: residue = 8'd127;
+            8'd109: residue = 8'd66;
+            8'd110: residue = 8'd7;
+            8'd111: residue = 8'd89;
+            8'd112: residue = 8'd34;
+            8'd113: residue = 8'd120;
+            8'd114: residue = 8'd69;
+            8'd115: residue = 8'd20;
+            8'd116: residue = 8'd112;
+            8'd117: residue = 8'd67;
+            8'd118: residue = 8'd24;
+            8'd119: residue = 8'd122;
+            8'd120: residue = 8'd83;
+            8'd121: residue = 8'd46;
+            8'd122: residue = 8'd11;
+            8'd123: residue = 8'd117;
+            8'd124: residue = 8'd86;
+            8'd125: residue = 8'd57;
+            8'd126: residue = 8'd30;
+            8'd127: residue = 8'd5;
+            8'd128: residue = 8'd121;
+            8'd129: residue = 8'd100;
+            8'd130: residue = 8'd81;
+            8'd131: residue = 8'd64;
+            8'd132: residue = 8'd49;
+            8'd133: residue = 8'd36;
+            8'd134: residue = 8'd25;
+            8'd135: residue = 8'd16;
+            8'd136: residue = 8'd9;
+            8'd137: residue = 8'd4;
+            8'd138: residue = 8'd1;
+            default: residue = 8'd0;
+        endcase
+    end
+
+endmodule
