@@ -4,13 +4,21 @@
     "rtl/clock_gate.sv",
     "rtl/profile_memory.sv",
     "rtl/covariance_memory.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/root_table.sv",
+    "rtl/square_residue_table.sv",
+    "rtl/twiddle_table.sv",
     "rtl/sample_loader.sv",
     "rtl/ifft_engine.sv",
     "rtl/power_streamer.sv",
+    "rtl/covariance_lane.sv",
     "rtl/covariance_engine.sv",
+    "rtl/sequential_divider.sv",
     "rtl/eigen_engine.sv",
     "rtl/partition_control.sv",
     "rtl/prach_partition.sv",
+    "rtl/spine_register.sv",
+    "rtl/spine_divider.sv",
     "rtl/reset_pipeline.sv",
     "rtl/ingress_router.sv",
     "rtl/pass_through.sv",
