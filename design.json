@@ -70,6 +70,10 @@
   "model": "model/prach_model.py",
   "macros": [
     {
+      "name": "prach_partition",
+      "model": "rtl/prach_partition.sv"
+    },
+    {
       "name": "fakeram7_256x32",
       "model": "sim/fakeram7_256x32.sv"
     },
