@@ -42,9 +42,10 @@ def samples(rng, root, antennas, preambles, noise=NOISE, order="antenna", bins=r
     return [model.sample_word(a, k, *spectra[a][k]) for a, k in pairs]
 
 
+# antenna phases alternate 0 and 180 degrees, so an all-ones start vector sees nothing
 def coherent_samples(root, antennas, amplitude, shift):
     shape = model.preamble_spectrum(root, 1, 0, shift)
-    return [model.sample_word(a, k, *model.quantize(amplitude * shape[k]))
+    return [model.sample_word(a, k, *model.quantize((-1) ** a * amplitude * shape[k]))
             for a in antennas for k in range(model.BINS)]
 
 
@@ -171,7 +172,7 @@ def case_edge():
     words += coherent_samples(22, spread_antennas(1), FULL_SCALE, 2 * ZONE_WIDTH + 3.0)
     words += [model.sample_word(0, 7, -32768, -32768), model.sample_word(9, 8, 32767, 32767)]
     words += [END]
-    return "silent partition, empty occasion, zone width 0, full scale", words
+    return "silent partition, empty occasion, zone width 0, full scale with alternating phases", words
 
 
 def case_malformed():
@@ -287,8 +288,8 @@ def part_basic():
 
 def part_full():
     shape = model.preamble_spectrum(22, ZONE_WIDTH, 2, 5.0)
-    spectra = {a: [model.quantize(FULL_SCALE * x) for x in shape] for a in range(8)}
-    return "eight antennas at full scale with a strong preamble", partition_occasion(22, spectrum_entries(spectra))
+    spectra = {a: [model.quantize((-1) ** a * FULL_SCALE * x) for x in shape] for a in range(8)}
+    return "eight antennas at full scale, phases alternating 0 and 180 degrees", partition_occasion(22, spectrum_entries(spectra))
 
 
 def part_silent():
