@@ -117,7 +117,7 @@ covariance: 64 vectors x 32 words, two memories  1,034        1,034
 clear of the profile memories                    256          256
 profile_free to ingress open (est.)              10           10
 Total per occasion                               18,962       14,866
-eigen phase, overlapped (est.)                   3,000        3,000
+eigen phase, overlapped                          8,869        8,869
 ================================================ ============ ============
 
 One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
@@ -131,7 +131,8 @@ one unit, the phases other than the load take 10,064 cycles, so the occasion
 still meets 48,000 cycles when the front end delivers its 8,898 words at one
 every 4.2 cycles on average. A 0.5 ms slot holds 562,500 cycles, which is 29
 occasions with one unit against the 8 needed for two carriers. The eigen
-phase of about 3,000 cycles ends long before the next occasion's covariance
+phase takes 8,869 cycles, because two real multipliers run at half rate to
+save area. It ends about 9,000 cycles before the next occasion's covariance
 phase, which waits for it, so it never stretches the schedule. The top
 testbench's run test=workload measures the figure as ``bench_occasion_cycles``.
 
