@@ -64,7 +64,8 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=unconfigured"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/prach_model.py",

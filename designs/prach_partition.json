@@ -45,7 +45,8 @@
       "+test=basic",
       "+test=full",
       "+test=silent"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/prach_model.py",
