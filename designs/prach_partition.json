@@ -44,7 +44,11 @@
     "plusargs": [
       "+test=basic",
       "+test=full",
-      "+test=silent"
+      "+test=silent",
+      "+test=overlap",
+      "+test=quadrature",
+      "+test=reset +reset_after_end=3000",
+      "+test=reset +reset_after_candidates=4000"
     ],
     "timescale": "1ns/1ps"
   },

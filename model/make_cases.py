@@ -3,6 +3,8 @@
 # make_cases.py: test vectors for the block and partition testbenches
 # ============================================================================
 
+import cmath
+import math
 import os
 import random
 import sys
@@ -172,7 +174,29 @@ def case_edge():
     words += coherent_samples(22, spread_antennas(1), FULL_SCALE, 2 * ZONE_WIDTH + 3.0)
     words += [model.sample_word(0, 7, -32768, -32768), model.sample_word(9, 8, 32767, 32767)]
     words += [END]
-    return "silent partition, empty occasion, zone width 0, full scale with alternating phases", words
+    words += threshold_occasion(22, 0x74)
+    return "silent partition, empty occasion, zone width 0, full scale with alternating phases, " \
+           "a candidate exactly on the threshold", words
+
+
+# The factor puts one candidate exactly on the threshold, which is no
+# detection, and the next stronger one just above it. Noise seeds are tried
+# in turn until E * 256 is a multiple of the noise estimate.
+def threshold_occasion(root, tag):
+    for seed in range(1000, 1200):
+        rng = random.Random(seed)
+        occasion = samples(rng, root, spread_antennas(1), [(150, ZONE_WIDTH, 2, 1.0), (120, ZONE_WIDTH, 6, 4.0)])
+        block = model.Block()
+        for word in [END, model.config_word(root, ZONE_WIDTH, FACTOR, tag)] + occasion + [END]:
+            block.accept(word)
+        result = block.log[-1]
+        noise = max(result["noise"], 1)
+        values = sorted(e for e, used in zip(result["eigen"], result["filled"]) if used)
+        for lower, upper in zip(values, values[1:]):
+            factor, remainder = divmod(lower * 256, noise)
+            if remainder == 0 and lower < upper and factor < 1 << 16 and upper * 256 <= (factor + 64) * noise:
+                return [model.config_word(root, ZONE_WIDTH, factor, tag)] + occasion + [END]
+    raise RuntimeError("no noise seed puts a candidate on the threshold")
 
 
 def case_malformed():
@@ -296,10 +320,58 @@ def part_silent():
     return "an occasion without samples", partition_occasion(22, [])
 
 
+def part_overlap():
+    rng = random.Random(202)
+    spectra = model.antenna_spectra(rng, 22, range(8), [(700, ZONE_WIDTH, 4, 3.0)], NOISE)
+    events = partition_occasion(22, spectrum_entries(spectra))
+
+    events += partition_occasion(97, [])
+
+    entries = [(3, k, 9000, -4000) for k in range(20, 28)] + [(6, 90, -12000, 7000), (0, 5, 300, 300)]
+    events += partition_occasion(97, entries)
+    return "full occasion, an empty one whose candidates meet the first eigen phase, a short one", events
+
+
+# each odd antenna is its even partner turned by 90 degrees
+def quadrature_spectra(rng, root, preambles, noise):
+    signal = {a: [0j] * model.BINS for a in range(8)}
+    for amplitude, delay in preambles:
+        shape = model.preamble_spectrum(root, 1, 0, delay)
+        for pair in range(4):
+            gain = amplitude * rng.uniform(0.7, 1.3) * cmath.exp(2j * math.pi * rng.random())
+            for a, channel in ((2 * pair, gain), (2 * pair + 1, 1j * gain)):
+                signal[a] = [y + channel * x for y, x in zip(signal[a], shape)]
+    return {a: [model.quantize(y + complex(rng.gauss(0, noise), rng.gauss(0, noise))) for y in signal[a]]
+            for a in range(8)}
+
+
+def part_quadrature():
+    rng = random.Random(203)
+    events = []
+    for scale in (1.0, 1.4, 0.7):
+        preambles = [(60 * scale * 1.25 ** i, 3 + 16 * i) for i in range(8)]
+        events += partition_occasion(22, spectrum_entries(quadrature_spectra(rng, 22, preambles, 2)))
+    return "antenna pairs in quadrature, eight magnitudes an occasion", events
+
+
+def part_reset():
+    rng = random.Random(204)
+    spectra = model.antenna_spectra(rng, 22, range(8), [(800, ZONE_WIDTH, 2, 5.0)], NOISE)
+    events = partition_occasion(22, spectrum_entries(spectra))
+
+    antennas = [1, 4, 6]
+    spectra = model.antenna_spectra(rng, 70, antennas, [(600, ZONE_WIDTH, 6, 1.0)], NOISE)
+    events += partition_occasion(70, spectrum_entries(spectra))
+    return "occasion cut by a reset, then a smaller one on another root", events
+
+
 PARTITION_CASES = {
-    "basic":  part_basic,
-    "full":   part_full,
-    "silent": part_silent,
+    "basic":      part_basic,
+    "full":       part_full,
+    "silent":     part_silent,
+    "overlap":    part_overlap,
+    "quadrature": part_quadrature,
+    "reset":      part_reset,
 }
 
 # ============================================================================
