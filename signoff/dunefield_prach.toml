@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/dunefield_prach/synth/dunefield_prach.v"
-def   = "build/dunefield_prach/final/dunefield_prach.def"
-gds   = "build/dunefield_prach/final/dunefield_prach.gds"
+synth = "build/dunefield_prach/synth.v"
+def   = "build/dunefield_prach/final.def"
+gds   = "build/dunefield_prach/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,7 +30,7 @@ sdc  = ["constraints/dunefield_prach_shift.sdc"]
 [[macro]]
 name = "prach_partition"
 lef  = "build/prach_partition/views/prach_partition.lef"
-gds  = "build/prach_partition/final/prach_partition.gds"
+gds  = "build/prach_partition/final.gds"
 lib  = { slow = "build/prach_partition/views/prach_partition_SS.lib", fast = "build/prach_partition/views/prach_partition_FF.lib", typical = "build/prach_partition/views/prach_partition_TT.lib" }
 
 [[macro]]

@@ -6,9 +6,9 @@ include = "signoff/prach_partition.limits.toml"
 design  = "designs/prach_partition.json"
 
 [files]
-synth = "build/prach_partition/synth/prach_partition.v"
-def   = "build/prach_partition/final/prach_partition.def"
-gds   = "build/prach_partition/final/prach_partition.gds"
+synth = "build/prach_partition/synth.v"
+def   = "build/prach_partition/final.def"
+gds   = "build/prach_partition/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -21,6 +21,29 @@ sdc  = ["constraints/prach_partition_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/prach_partition_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# One set for all eight placed contexts. The spine's registers may lead or
+# trail the partition's mean arrival by the 80 ps skew budget, so every port
+# takes -80 ps as its minimum delay and hold repair lands inside the partition.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [-0.080, 2.5]
+output_ns = [-0.080, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [-0.080, 0.5]
+output_ns = [-0.080, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -1,0 +1,173 @@
+# ============================================================================
+# Makefile: dunefield-prach flow, checks and hand-off views
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PYTHON      ?= python3
+comma       := ,
+empty       :=
+space       := $(empty) $(empty)
+
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export NUM_THREADS     ?= 4
+export BUTTERFLY_UNITS ?= 1
+
+PARTITION  := prach_partition
+TOP        := dunefield_prach
+BUILD      ?= build
+REAL_BUILD := $(shell mkdir -p $$(readlink -m $(BUILD)) && readlink -f $(BUILD))
+
+RTL_$(PARTITION) ?= $(shell $(PYTHON) scripts/design_files.py designs/$(PARTITION).json)
+RTL_$(TOP)       ?= $(shell $(PYTHON) scripts/design_files.py design.json)
+
+SYNTH_PARAMETERS_$(PARTITION) := BUTTERFLY_UNITS=$(BUTTERFLY_UNITS)
+
+EQUIVALENCE_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(foreach flavor,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)VT_SS_nldm_*.lib*)))) \
+                $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Layout stages in order; each reads the database of the one before
+STAGES_$(PARTITION) := floorplan global place
+STAGES_$(TOP)       := floorplan global place
+
+# The top reads the partition's abstract and timing views
+export PARTITION_DIR := $(BUILD)/$(PARTITION)/views
+
+SIGNOFF_$(PARTITION) ?= signoff/$(PARTITION).toml
+SIGNOFF_$(TOP)       ?= signoff/$(TOP).toml
+
+include tools/flow.mk
+
+# ============================================================================
+# Stages
+# ============================================================================
+# A stage runs again only when the content of its inputs, its command line or
+# the listed variables change.
+level_sources = $(sort $(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc))
+
+# run_stage LEVEL STAGE INPUTS OUTPUTS SCAN_FREE COMMAND
+define run_stage
+	mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	env DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1)_func.sdc \
+	    RTL_FILES="$(RTL_$(1))" $(if $(5),FLOW_SCAN_FREE=1) \
+	    $(PYTHON) scripts/run_stage.py --stamp $(BUILD)/$(1)/$(2).stamp \
+	    --log $(BUILD)/$(1)/logs/$(2).log --inputs $(3) --outputs $(4) \
+	    --env BUTTERFLY_UNITS PLATFORM_DIR PARTITION_DIR -- $(6)
+endef
+
+# Synthesis reads the constraints as signed off; layout leaves scan_en free
+stage_output  = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(2).odb)
+stage_command = $(if $(filter floorplan,$(2)),$$(PNR_STRICT),$$(PNR)) flow/$(1)/$(2).tcl
+
+# stage_rule LEVEL PREFIX STAGE PREVIOUS
+define stage_rule
+.PHONY: $(2)$(3)
+$(2)$(3): $(2)$(4)
+	$$(call run_stage,$(1),$(3),$(call stage_output,$(1),$(4)) $$(call level_sources,$(1)),$(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/$(3).def,scan,$(call stage_command,$(1),$(3)))
+
+endef
+
+# level_rules LEVEL PREFIX
+define level_rules
+.PHONY: $(2)synth
+$(2)synth:
+	@test -n "$$(RTL_$(1))" || { echo "no RTL files for $(1)"; exit 1; }
+	$$(call run_stage,$(1),synth,$$(RTL_$(1)) tools/synth.tcl $$(call level_sources,$(1)),$(BUILD)/$(1)/synth.v,,$$(SYNTH))
+
+$(foreach index,$(shell seq $(words $(STAGES_$(1)))),$(call stage_rule,$(1),$(2),$(word $(index),$(STAGES_$(1))),$(word $(index),synth $(STAGES_$(1)))))
+endef
+
+$(eval $(call level_rules,$(PARTITION),))
+$(eval $(call level_rules,$(TOP),top-))
+
+top-synth: views
+
+# ============================================================================
+# Partition views and picture
+# ============================================================================
+VIEW_SOURCE ?= $(BUILD)/$(PARTITION)/place.odb
+
+# Views are timed from constraints without the port drivers, which the model
+# would otherwise count into every arc.
+.PHONY: views
+views: place
+	mkdir -p $(PARTITION_DIR) $(BUILD)/$(PARTITION)/logs
+	sed '/set_driving_cell/d' constraints/$(PARTITION)_func.sdc > $(PARTITION_DIR)/$(PARTITION)_views.sdc
+	env DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC_FILE=$(PARTITION_DIR)/$(PARTITION)_views.sdc \
+	    VIEW_SOURCE=$(VIEW_SOURCE) \
+	    $(PYTHON) scripts/run_stage.py --stamp $(BUILD)/$(PARTITION)/views.stamp \
+	    --log $(BUILD)/$(PARTITION)/logs/views.log \
+	    --inputs $(VIEW_SOURCE) $(PARTITION_DIR)/$(PARTITION)_views.sdc $(call level_sources,$(PARTITION)) \
+	    --outputs $(foreach view,$(PARTITION).lef $(PARTITION)_SS.lib $(PARTITION)_TT.lib $(PARTITION)_FF.lib,$(PARTITION_DIR)/$(view)) \
+	    --env PLATFORM_DIR CLOCK_TREE_BUILT -- \
+	    bash -c 'for view in LEF SS TT FF; do VIEW_CORNER=$$view $(PNR) flow/common/views.tcl || exit 1; done'
+
+# Static drop of the partition's grid at estimated power
+.PHONY: ir
+ir: place
+	env DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC_FILE=constraints/$(PARTITION)_func.sdc \
+	    IR_SOURCE=$(BUILD)/$(PARTITION)/place.odb \
+	    $(PNR) flow/common/ir.tcl > $(BUILD)/$(PARTITION)/logs/ir.log 2>&1
+
+PICTURE_STAGE ?= place
+
+.PHONY: picture
+picture: $(PICTURE_STAGE)
+	env PICTURE_DEF=$(BUILD)/$(PARTITION)/$(PICTURE_STAGE).def \
+	    PICTURE_FILE=$(BUILD)/$(PARTITION)/$(PICTURE_STAGE).png \
+	    $(PICTURE) flow/common/picture.tcl > $(BUILD)/$(PARTITION)/logs/picture.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+CHECK_STAGE ?= global
+
+.PHONY: check-floorplan equivalence early ci-partition
+check-floorplan: $(CHECK_STAGE)
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
+	    --config flow/$(PARTITION)/config.tcl --platform $(PLATFORM_DIR)
+
+# The netlist keeps its scan chains, so the proof holds scan_en low and leaves
+# the scan outputs out on both sides.
+equivalence: $(CHECK_STAGE)
+	mkdir -p $(REAL_BUILD)/$(PARTITION)/equivalence/inputs
+	$(PYTHON) scripts/strip_port.py $(PARTITION) scan_out $(BUILD)/$(PARTITION)/$(CHECK_STAGE).v \
+	    $(REAL_BUILD)/$(PARTITION)/equivalence/inputs/netlist.v
+	$(call equivalence_job,$(PARTITION),$(PARTITION))
+
+early: $(CHECK_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --early $(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
+	    --out $(BUILD)/$(PARTITION)/early
+
+# The partition's flow through global placement, its floorplan and scan
+# targets, its proof against the RTL and its constraints.
+ci-partition: check-floorplan equivalence early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The top is not placed in CI, so its early run judges the synthesized netlist.
+CI_GROUPS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-checks ci-top
+ci: ci-model ci-checks ci-partition ci-top
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-checks:
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(PARTITION)/ci
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
+
+ci-top: top-synth
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+.PHONY: clean-partition clean-top
+clean-partition:
+	rm -rf $(BUILD)/$(PARTITION)
+
+clean-top:
+	rm -rf $(BUILD)/$(TOP)

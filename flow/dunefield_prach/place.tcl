@@ -1,0 +1,100 @@
+# ============================================================================
+# place.tcl: spine placement, scan stitching, port buffers and repair
+# ============================================================================
+
+set stage_input $::env(BUILD_DIR)/floorplan.odb
+source flow/common/open.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_max_fanout $max_fanout [current_design]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# A quick wire-length placement gives the flops the places that the chains
+# follow. The timing-driven pass then starts from it with the chains in.
+global_placement -skip_io -density $place_density
+source flow/common/scan_stitch.tcl
+global_placement -skip_io -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer, and repair_design builds the scan_en
+# tree along with the other high-fanout nets.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -corner SS > $build_dir/reports/place_setup.txt
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+}
+report_worst_slack -max
+report_tns -max
+report_design_area
+
+# Spine utilization: the top's own cells over the spine's rows
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box getDX] * double([$box getDY])}]
+}
+puts [format "Place: spine utilization %.1f %% (%.0f um2 of cells in %.0f um2 of rows)" \
+    [expr {100 * $cell_area / $row_area}] [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}]]
+
+# SLVT share of the top's own cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "Place: SLVT %d of %d cells (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Longest pass-through hop, register to register, over every bit
+set stages {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_pass_through[./](north|centre|south)_stage\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
+        lassign [$inst getLocation] x y
+        dict set stages $bit $stage [list $x $y]
+    }
+}
+set longest 0
+dict for {bit places} $stages {
+    foreach {from to} {north centre centre south} {
+        lassign [dict get $places $from] x0 y0
+        lassign [dict get $places $to] x1 y1
+        set longest [expr {max($longest, abs($x1 - $x0) + abs($y1 - $y0))}]
+    }
+}
+puts [format "Place: longest pass-through hop %.1f um over %d bits" [ord::dbu_to_microns $longest] [dict size $stages]]
+
+write_db      $build_dir/place.odb
+write_def     $build_dir/place.def
+write_verilog $build_dir/place.v
