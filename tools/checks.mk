@@ -1,0 +1,24 @@
+# ============================================================================
+# checks.mk: tool command lines of the project's own checks
+# ============================================================================
+
+CHECKS_THREADS  ?= 4
+FOUR_STATE_SEED ?= 1
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Four-state run of the top's RTL, which starts every register unknown
+FOUR_STATE_SIM = poppy sim --top four_state_tb --seed $(FOUR_STATE_SEED) --threads $(CHECKS_THREADS)
+
+# Gate-level shift with the kit's cell models, whose timing checks stay off
+SCAN_SIM           = poppy sim --top scan_shift_tb -nospecify --threads $(CHECKS_THREADS)
+SCAN_SIM_PARTITION = $(SCAN_SIM) -G CHAINS=4 +define+SCAN_DUT=prach_partition
+SCAN_SIM_TOP       = $(SCAN_SIM) -G CHAINS=36 +define+SCAN_DUT=dunefield_prach
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# laypnr links the flat design in under a minute, against several in sta,
+# which takes the same scripts as CHECKS_TIMER="sta -no_splash -exit".
+CHECKS_TIMER = laypnr -threads $(CHECKS_THREADS) -exit -no_splash
