@@ -1,0 +1,147 @@
+# ============================================================================
+# checks.mk: the project's own checks beside sign-off
+# ============================================================================
+
+include tools/checks.mk
+
+CHECKS_DIR     ?= $(BUILD)/checks
+CHECKS_CORNERS ?= SS FF
+CHECKS_MODES   ?= func shift
+
+# Each level is read either from a stage of its flow or from the netlist,
+# layout and parasitics that its sign-off run wrote: CHECKS_LAYOUT = stage or
+# signoff, for both levels or for one by CHECKS_LAYOUT_LEVEL. A stage's own
+# extraction (the final stage writes one) is read where it exists, and other
+# stages get parasitics estimated from their databases.
+CHECKS_LAYOUT              ?= stage
+CHECKS_LAYOUT_$(PARTITION)  ?= $(CHECKS_LAYOUT)
+CHECKS_LAYOUT_$(TOP)        ?= $(CHECKS_LAYOUT)
+CHECKS_STAGE_$(PARTITION)   ?= final
+CHECKS_STAGE_$(TOP)         ?= final
+CHECKS_SIGNOFF_$(PARTITION) ?= $(BUILD)/signoff/$(PARTITION)_full
+CHECKS_SIGNOFF_$(TOP)       ?= $(BUILD)/signoff/$(TOP)_full
+
+checks_signed   = $(filter signoff,$(CHECKS_LAYOUT_$(1)))
+checks_netlist  = $(if $(call checks_signed,$(1)),$(CHECKS_SIGNOFF_$(1))/layout/final.v,$(BUILD)/$(1)/$(CHECKS_STAGE_$(1)).v)
+checks_def      = $(if $(call checks_signed,$(1)),$(CHECKS_SIGNOFF_$(1))/layout/final.def,$(BUILD)/$(1)/$(CHECKS_STAGE_$(1)).def)
+checks_extract  = $(wildcard $(BUILD)/$(1)/$(CHECKS_STAGE_$(1)).spef)
+checks_spef     = $(if $(call checks_signed,$(1)),$(CHECKS_SIGNOFF_$(1))/parasitics/$(2).spef,$(or $(call checks_extract,$(1)),$(CHECKS_DIR)/parasitics/$(1).spef))
+checks_source   = $(foreach level,$(PARTITION) $(TOP),$(level) $(if $(call checks_signed,$(level)),sign-off,$(CHECKS_STAGE_$(level))$(if $(call checks_extract,$(level)),, estimated)))
+checks_estimate = $(foreach level,$(PARTITION) $(TOP),$(if $(call checks_signed,$(level))$(call checks_extract,$(level)),,$(level)))
+
+CHECKS_PARTITION_LEF ?= $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+CHECKS_PASS_NETLIST  ?= $(call checks_netlist,$(TOP))
+
+.PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
+        check-parasitics check-flat-runs check-flat check-clocks check-partition-clocks check-cells
+
+define newline
+
+
+endef
+
+# Run with make -k, so that one failure does not hide the other verdicts
+checks: check-four-state check-passthrough check-scan check-flat check-clocks check-partition-clocks check-cells
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+check-four-state:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_four_state.py --design design.json \
+	    --models sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv \
+	    --bench tb/four_state_tb.sv --log $(CHECKS_DIR)/four_state.log --table $(CHECKS_DIR)/four_state.txt \
+	    -- $(FOUR_STATE_SIM)
+
+# ============================================================================
+# Pass-through and power streams
+# ============================================================================
+check-passthrough:
+	$(PYTHON) scripts/check_passthrough.py --netlist $(CHECKS_PASS_NETLIST) \
+	    --partition-netlist $(call checks_netlist,$(PARTITION)) --partition-lef $(CHECKS_PARTITION_LEF) \
+	    --platform $(PLATFORM_DIR) --table $(CHECKS_DIR)/passthrough.txt
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+SCAN_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
+
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	$(PYTHON) scripts/check_scan.py --netlists $(call checks_netlist,$(PARTITION)) --top $(PARTITION) \
+	    --chains 4 --platform $(PLATFORM_DIR) --models $(SCAN_MODELS) --bench tb/scan_shift_tb.sv \
+	    --work $(CHECKS_DIR)/scan_$(PARTITION) --table $(CHECKS_DIR)/scan_$(PARTITION).txt \
+	    -- $(SCAN_SIM_PARTITION)
+
+check-scan-top:
+	$(PYTHON) scripts/check_scan.py --netlists $(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION)) \
+	    --top $(TOP) --chains 36 --platform $(PLATFORM_DIR) --lefs $(CHECKS_PARTITION_LEF) \
+	    --models $(SCAN_MODELS) --bench tb/scan_shift_tb.sv \
+	    --work $(CHECKS_DIR)/scan_$(TOP) --table $(CHECKS_DIR)/scan_$(TOP).txt \
+	    -- $(SCAN_SIM_TOP)
+
+# ============================================================================
+# Flat timing and clock arrivals
+# ============================================================================
+# One estimate serves both corners, because the platform gives one set of
+# wire values.
+check-parasitics:
+	mkdir -p $(CHECKS_DIR)/parasitics
+	$(foreach level,$(checks_estimate), \
+	    env DESIGN=$(level) BUILD_DIR=$(BUILD)/$(level) SDC_FILE=constraints/$(level)_func.sdc \
+	        CHECK_DATABASE=$(BUILD)/$(level)/$(CHECKS_STAGE_$(level)).odb \
+	        CHECK_SPEF=$(call checks_spef,$(level)) \
+	        $(CHECKS_TIMER) scripts/check_estimate.tcl > $(CHECKS_DIR)/parasitics/$(level).log 2>&1 &&) true
+
+checks_partitions = $(foreach index,0 1 2 3 4 5 6 7,u_partition_$(index) $(call checks_spef,$(PARTITION),$(1)))
+
+# A run that stops leaves no figures, which check_flat.py then fails.
+define checks_flat_run
+	-env CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_REPORTS=$(CHECKS_DIR)/flat/$(1)_$(2) \
+	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
+	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION))" \
+	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(2)) $(call checks_partitions,$(2))" \
+	    $(if $(filter func,$(1)),CHECK_ARRIVALS=$(CHECKS_DIR)/flat/arrivals_$(2).txt) \
+	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/flat/$(1)_$(2).log 2>&1
+
+endef
+
+check-flat-runs: check-parasitics
+	mkdir -p $(CHECKS_DIR)/flat
+	rm -f $(CHECKS_DIR)/flat/*
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(call checks_flat_run,$(mode),$(corner))))
+
+check-flat: check-flat-runs
+	$(PYTHON) scripts/check_flat.py --source "$(checks_source)" --table $(CHECKS_DIR)/flat.txt \
+	    --logs $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
+
+# Arrivals come from the flat runs in func
+check-clocks: check-flat-runs
+	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION)) \
+	    --top $(TOP) --lefs $(CHECKS_PARTITION_LEF) --platform $(PLATFORM_DIR) \
+	    --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/flat/arrivals_$(corner).txt) \
+	    --table $(CHECKS_DIR)/clocks.txt
+
+# The partition alone, on its own constraints, for its share of the budget
+check-partition-clocks: check-parasitics
+	mkdir -p $(CHECKS_DIR)/partition
+	rm -f $(CHECKS_DIR)/partition/*
+	$(foreach corner,$(CHECKS_CORNERS),-env CHECK_CORNER=$(corner) CHECK_MODE=func \
+	    CHECK_REPORTS=$(CHECKS_DIR)/partition/func_$(corner) CHECK_TOP=$(PARTITION) \
+	    CHECK_SDC=constraints/$(PARTITION)_func.sdc CHECK_NETLISTS=$(call checks_netlist,$(PARTITION)) \
+	    CHECK_SPEFS="- $(call checks_spef,$(PARTITION),$(corner))" \
+	    CHECK_ARRIVALS=$(CHECKS_DIR)/partition/arrivals_$(corner).txt \
+	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/partition/func_$(corner).log 2>&1$(newline))
+	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(PARTITION)) --top $(PARTITION) \
+	    --platform $(PLATFORM_DIR) \
+	    --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/partition/arrivals_$(corner).txt) \
+	    --table $(CHECKS_DIR)/partition_clocks.txt
+
+# ============================================================================
+# Cells
+# ============================================================================
+check-cells:
+	$(PYTHON) scripts/check_cells.py --platform $(PLATFORM_DIR) --lefs $(CHECKS_PARTITION_LEF) \
+	    --level $(PARTITION)=$(call checks_def,$(PARTITION)):8 $(TOP)=$(call checks_def,$(TOP)) \
+	    --table $(CHECKS_DIR)/cells.txt
