@@ -9,8 +9,11 @@ comma       := ,
 empty       :=
 space       := $(empty) $(empty)
 
+# An interpreter that has the klayout module, for the GDS merge
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
-export NUM_THREADS     ?= 4
+export NUM_THREADS     ?= 8
 export BUTTERFLY_UNITS ?= 1
 
 PARTITION  := prach_partition
@@ -27,8 +30,8 @@ EQUIVALENCE_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(foreach flavor,L
                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Layout stages in order; each reads the database of the one before
-STAGES_$(PARTITION) := floorplan global place
-STAGES_$(TOP)       := floorplan global place
+STAGES_$(PARTITION) := floorplan global place cts hold route final
+STAGES_$(TOP)       := floorplan place cts route final
 
 # The top reads the partition's abstract and timing views
 export PARTITION_DIR := $(BUILD)/$(PARTITION)/views
@@ -42,8 +45,12 @@ include tools/flow.mk
 # Stages
 # ============================================================================
 # A stage runs again only when the content of its inputs, its command line or
-# the listed variables change.
-level_sources = $(sort $(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc))
+# the listed variables change. A stage reads the level's shared scripts and
+# its own, never the scripts of the other stages.
+target_scripts = $(addprefix flow/common/,views.tcl ir.tcl picture.tcl)
+level_sources = $(sort $(filter-out $(target_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc)))
+shared_sources = $(filter-out $(foreach stage,$(STAGES_$(1)),flow/$(1)/$(stage).tcl),$(level_sources))
+stage_sources = $(call shared_sources,$(1)) $(wildcard flow/$(1)/$(2).tcl)
 
 # run_stage LEVEL STAGE INPUTS OUTPUTS SCAN_FREE COMMAND
 define run_stage
@@ -63,7 +70,7 @@ stage_command = $(if $(filter floorplan,$(2)),$$(PNR_STRICT),$$(PNR)) flow/$(1)/
 define stage_rule
 .PHONY: $(2)$(3)
 $(2)$(3): $(2)$(4)
-	$$(call run_stage,$(1),$(3),$(call stage_output,$(1),$(4)) $$(call level_sources,$(1)),$(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/$(3).def,scan,$(call stage_command,$(1),$(3)))
+	$$(call run_stage,$(1),$(3),$(call stage_output,$(1),$(4)) $$(call stage_sources,$(1),$(3)),$(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/$(3).def,scan,$(call stage_command,$(1),$(3)))
 
 endef
 
@@ -72,7 +79,7 @@ define level_rules
 .PHONY: $(2)synth
 $(2)synth:
 	@test -n "$$(RTL_$(1))" || { echo "no RTL files for $(1)"; exit 1; }
-	$$(call run_stage,$(1),synth,$$(RTL_$(1)) tools/synth.tcl $$(call level_sources,$(1)),$(BUILD)/$(1)/synth.v,,$$(SYNTH))
+	$$(call run_stage,$(1),synth,$$(RTL_$(1)) tools/synth.tcl $$(call shared_sources,$(1)),$(BUILD)/$(1)/synth.v,,$$(SYNTH))
 
 $(foreach index,$(shell seq $(words $(STAGES_$(1)))),$(call stage_rule,$(1),$(2),$(word $(index),$(STAGES_$(1))),$(word $(index),synth $(STAGES_$(1)))))
 endef
@@ -85,22 +92,49 @@ top-synth: views
 # ============================================================================
 # Partition views and picture
 # ============================================================================
-VIEW_SOURCE ?= $(BUILD)/$(PARTITION)/place.odb
+VIEW_SOURCE ?= $(BUILD)/$(PARTITION)/final.odb
 
 # Views are timed from constraints without the port drivers, which the model
-# would otherwise count into every arc.
+# would otherwise count into every arc. scan_en is left free and takes a
+# single-cycle check, so one set of views carries the scan paths for the
+# top's shift mode as well as the operating paths.
 .PHONY: views
-views: place
+views: final
 	mkdir -p $(PARTITION_DIR) $(BUILD)/$(PARTITION)/logs
-	sed '/set_driving_cell/d' constraints/$(PARTITION)_func.sdc > $(PARTITION_DIR)/$(PARTITION)_views.sdc
+	sed '/set_driving_cell/d; /set_multicycle_path/d' constraints/$(PARTITION)_func.sdc \
+	    > $(PARTITION_DIR)/$(PARTITION)_views.sdc
 	env DESIGN=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC_FILE=$(PARTITION_DIR)/$(PARTITION)_views.sdc \
-	    VIEW_SOURCE=$(VIEW_SOURCE) \
+	    VIEW_SOURCE=$(VIEW_SOURCE) FLOW_SCAN_FREE=1 CLOCK_TREE_BUILT=1 \
 	    $(PYTHON) scripts/run_stage.py --stamp $(BUILD)/$(PARTITION)/views.stamp \
 	    --log $(BUILD)/$(PARTITION)/logs/views.log \
-	    --inputs $(VIEW_SOURCE) $(PARTITION_DIR)/$(PARTITION)_views.sdc $(call level_sources,$(PARTITION)) \
+	    --inputs $(VIEW_SOURCE) $(PARTITION_DIR)/$(PARTITION)_views.sdc flow/common/views.tcl \
+	    $(call shared_sources,$(PARTITION)) \
 	    --outputs $(foreach view,$(PARTITION).lef $(PARTITION)_SS.lib $(PARTITION)_TT.lib $(PARTITION)_FF.lib,$(PARTITION_DIR)/$(view)) \
-	    --env PLATFORM_DIR CLOCK_TREE_BUILT -- \
+	    --env PLATFORM_DIR -- \
 	    bash -c 'for view in LEF SS TT FF; do VIEW_CORNER=$$view $(PNR) flow/common/views.tcl || exit 1; done'
+
+# ============================================================================
+# Partition GDS
+# ============================================================================
+# The memories have no layout and stay black boxes in the stream.
+GDS_LEFS  = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+            asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x32.lef fakeregfile_128x64.lef)
+GDS_CELLS = $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+            asap7sc7p5t_28_SL_220121a.gds)
+
+.PHONY: gds
+gds: final
+	$(PYTHON) scripts/run_stage.py --stamp $(BUILD)/$(PARTITION)/gds.stamp \
+	    --log $(BUILD)/$(PARTITION)/logs/gds.log \
+	    --inputs $(BUILD)/$(PARTITION)/final.def scripts/merge_gds.py \
+	    --outputs $(BUILD)/$(PARTITION)/final.gds --env PLATFORM_DIR -- \
+	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --def $(BUILD)/$(PARTITION)/final.def \
+	    --top $(PARTITION) --allow-empty 'fake.*' -o $(BUILD)/$(PARTITION)/final.gds
+
+# Routed database, GDS, views and picture for the top
+.PHONY: partition
+partition: views gds picture
 
 # Static drop of the partition's grid at estimated power
 .PHONY: ir
@@ -109,7 +143,7 @@ ir: place
 	    IR_SOURCE=$(BUILD)/$(PARTITION)/place.odb \
 	    $(PNR) flow/common/ir.tcl > $(BUILD)/$(PARTITION)/logs/ir.log 2>&1
 
-PICTURE_STAGE ?= place
+PICTURE_STAGE ?= final
 
 .PHONY: picture
 picture: $(PICTURE_STAGE)
@@ -171,3 +205,13 @@ clean-partition:
 
 clean-top:
 	rm -rf $(BUILD)/$(TOP)
+
+# ============================================================================
+# Top-level back end
+# ============================================================================
+-include flow/$(TOP)/top.mk
+
+# ============================================================================
+# Own checks
+# ============================================================================
+-include scripts/checks.mk

@@ -81,3 +81,25 @@ set scan_chains         4
 set place_density       0.70
 set max_fanout          32
 set stitch_column       5.0
+set setup_margin        10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Times in ps. The skew limit is the partition's share of the domain budget
+# less a reserve for routing, and the slew aim keeps the typical clock pin
+# slew under 60 ps. The tree is built of SLVT buffers, because an LVT tree
+# took 267 ps against the 250 ps insertion budget.
+set clock_root_buffer   BUFx12_ASAP7_75t_SL
+set clock_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew      20
+set clock_max_slew      55
+set clock_gate_offset   2.0
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# The margin covers the 4 to 6 ps that flat timing reads worse than the
+# partition alone, and the spread between estimated and extracted wires.
+set hold_margin         15
+set hold_buffer_percent 10
