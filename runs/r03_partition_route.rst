@@ -49,7 +49,8 @@ Router, DRC markers  0, 0              0
 Static drop          0.28%             0.6%
 Utilization          55.8%
 Power (workload)     62.7 mW
-Coverage             99.4% lines, 99.0% branches  90%
+Coverage (lines)     99.4%             90%
+Coverage (branches)  99.0%             90%
 ==================== ================= =====================
 
 Every check passed but two. ``mutants`` stays open at 24 of 30 (see the
