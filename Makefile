@@ -181,7 +181,7 @@ ci-partition: check-floorplan equivalence early
 # Continuous integration
 # ============================================================================
 # The top is not placed in CI, so its early run judges the synthesized netlist.
-CI_GROUPS ?= lock,design,bench,mutants
+CI_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-checks ci-top
 ci: ci-model ci-checks ci-partition ci-top

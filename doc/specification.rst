@@ -35,12 +35,12 @@ listed in the following table.
 Figure                          Value                   Basis
 =============================== ======================= =====================
 Clock period                    0.888 ns (1.126 GHz)    target 1.125 GHz
-Cells, partition                24,000 (est.)           section 2
+Cells, partition                41,053                  run R01 (plan 24,000)
 Cells, top level's own           14,000 (est.)           section 2
 Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000
 SRAM macros                     80                      8 x (8 + 2)
 Cycles per occasion             18,962 (est.)           section 3, limit 48,000
-Partition outline               116.1 x 116.1 um (est.) section 5.1
+Partition outline               135.6 x 135.5 um        section 5.1, frozen
 Die                             272.2 x 502.4 um (est.) section 5.3
 Clock insertion delay           480 ps (budget)         limit 595 ps
 Clock skew                      80 ps (budget)          limit 100 ps
@@ -209,8 +209,24 @@ Outline, 430 rows of 0.27 um and 2,150 sites of 0.054 um  116.1 x 116.1
 ========================================================= ===============
 
 The outline of 116.1 x 116.1 um gives 54.2% on the estimate. At RTL freeze the
-outline is computed again in the same way from the frozen netlist's cell
-area, and is then fixed and joins the locked limits.
+outline is computed again in the same way from the frozen netlist, which has
+41,053 cells (about 0.22 um2 a cell once scan flops are swapped in), and is
+then fixed. The frozen outline is derived in the following table from the
+placed partition of run R02.
+
+========================================================= ===============
+Item                                                      um2
+========================================================= ===============
+Macros and taps (fixed instances)                         3,437.4
+Cells after scan swap, repair and legalization            6,225.4
+Total                                                     9,662.8
+Core at 54% (133.434 x 133.38 um)                         17,797.4
+Die with a 1.08 um margin (135.594 x 135.54 um)           18,378.4
+========================================================= ===============
+
+The frozen outline gives 54.3% after placement and 55.8% after the clock
+tree, hold repair and routing (run R03). It is 17 um wider than planned
+because the frozen netlist holds 71% more cells than the plan's 24,000.
 
 5.2 Partition layout
 --------------------

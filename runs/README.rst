@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. README.rst: table of layout runs
+.. ===========================================================================
+
+=====
+Runs
+=====
+
+1. Run table
+============
+
+Every run that decided something is listed in the following table, with its
+record. Slacks are at SS for setup and FF for hold, in ps. A dash marks a
+figure that the run did not reach.
+
+====== ================ ============ ========== ======== ========= ========= ===== =============
+Run    Level            Stage        WNS        TNS      Hold      Overflow  DRC   Cell area um2
+====== ================ ============ ========== ======== ========= ========= ===== =============
+R01    prach_partition  synthesis    -120 (1)   -6,362   -         -         -     8,986 (2)
+R02    prach_partition  placement    +33.9      0        -76 (3)   -         -     6,249
+R03A   prach_partition  clock tree   +25.7      0        -98 (3)   -         -     9,748 (2)
+R03C   prach_partition  final        +2.2       0        +6.7      3 edges   3     9,931 (2)
+R03D   prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+====== ================ ============ ========== ======== ========= ========= ===== =============
+
+(1) the synthesis estimate before sizing. (2) with the memories.
+(3) before hold repair.
+
+2. Records
+==========
+
+- ``r01_partition_synthesis.rst``: first synthesis of the partition and the
+  choice of one butterfly unit.
+- ``r02_partition_placement.rst``: first placement of the partition.
+- ``r03_partition_route.rst``: clock tree, routing and the first whole
+  sign-off run of the partition.
+
+3. RTL freeze
+=============
+
+The RTL is frozen at commit 0b040e5, the last commit that changed ``rtl/``.
+The routed partition of R03 and its own checks (flat timing, clock arrival
+table, cell shares, scan shift, four-state run) called for no RTL change.
+From freeze on, coverage runs in CI, and a later RTL change needs a reason
+from a report, a review or a failing test.
