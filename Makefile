@@ -197,6 +197,59 @@ ci-top: top-synth
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from a clean checkout to GDS, the sign-off command on the
+# partition and then on the top, and the project's own checks on the layouts
+# that sign-off wrote. make -k keeps going past a failing level.
+.PHONY: signoff partition-signoff
+partition-signoff: views gds
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(PARTITION)_full
+
+top-signoff: partition-signoff
+
+signoff: partition-signoff top-signoff
+	$(MAKE) -k checks CHECKS_LAYOUT=signoff
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Netlists and parasitics are the ones that sign-off extracted from the final
+# layouts; the top's views are written like the partition's, one corner a
+# session, from constraints without the port drivers.
+HANDOFF           := $(BUILD)/handoff
+SIGNOFF_OUT_LEVEL  = $(BUILD)/signoff/$(1)_full
+TOP_VIEWS         := $(BUILD)/$(TOP)/views
+
+.PHONY: handoff top-views
+top-views: top-final
+	mkdir -p $(TOP_VIEWS)
+	sed '/set_driving_cell/d' constraints/$(TOP)_func.sdc > $(TOP_VIEWS)/$(TOP)_views.sdc
+	env DESIGN=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC_FILE=$(TOP_VIEWS)/$(TOP)_views.sdc \
+	    VIEW_SOURCE=$(BUILD)/$(TOP)/final.odb CLOCK_TREE_BUILT=1 \
+	    $(PYTHON) scripts/run_stage.py --stamp $(BUILD)/$(TOP)/views.stamp \
+	    --log $(BUILD)/$(TOP)/logs/views.log \
+	    --inputs $(BUILD)/$(TOP)/final.odb $(TOP_VIEWS)/$(TOP)_views.sdc flow/common/views.tcl \
+	    $(call shared_sources,$(TOP)) \
+	    --outputs $(foreach view,$(TOP).lef $(TOP)_SS.lib $(TOP)_TT.lib $(TOP)_FF.lib,$(TOP_VIEWS)/$(view)) \
+	    --env PLATFORM_DIR -- \
+	    bash -c 'for view in LEF SS TT FF; do VIEW_CORNER=$$view $(PNR) flow/common/views.tcl || exit 1; done'
+
+handoff: signoff top-views
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/$(PARTITION).gds
+	$(foreach level,$(PARTITION) $(TOP),\
+	    cp $(call SIGNOFF_OUT_LEVEL,$(level))/layout/final.v $(HANDOFF)/$(level).v && \
+	    cp $(call SIGNOFF_OUT_LEVEL,$(level))/parasitics/SS.spef $(HANDOFF)/$(level).spef && \
+	    cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/ && ) true
+	$(foreach corner,SS TT FF,\
+	    cp $(PARTITION_DIR)/$(PARTITION)_$(corner).lib $(HANDOFF)/$(PARTITION)_$(shell echo $(corner) | tr A-Z a-z).lib && \
+	    cp $(TOP_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib && ) true
+	cp $(PARTITION_DIR)/$(PARTITION).lef $(TOP_VIEWS)/$(TOP).lef $(HANDOFF)/
+	cp $(BUILD)/checks/clocks.txt $(HANDOFF)/clock_arrival.txt
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 .PHONY: clean-partition clean-top

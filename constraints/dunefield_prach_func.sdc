@@ -77,6 +77,18 @@ set_input_delay  {*}$outside -min 0   [get_ports {core_rst_n scan_en scan_in[*]}
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
+# Scan data is never captured at speed. In this mode scan_en is held low by
+# the case analysis above, so every scan flop selects D and nothing that
+# enters at scan_in reaches a register output; scan_out is read by the SoC's
+# scan controller only while shifting, which the shift mode times at its own
+# 2.0 ns budgets (an integration condition in the integration notes). The
+# partitions' chains run the length of the spine between these ports, so
+# their setup gets a second cycle. Hold stays on the launching edge.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+set_multicycle_path 1 -hold  -from [get_ports {scan_in[*]}]
+set_multicycle_path 2 -setup -to   [get_ports {scan_out[*]}]
+set_multicycle_path 1 -hold  -to   [get_ports {scan_out[*]}]
+
 # With scan_en free in the layout flow, it switches only at the shift clock,
 # which is slower than five operating periods. Its hold check stays on the
 # launching edge, so the shift paths keep their hold repair.

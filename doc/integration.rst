@@ -50,7 +50,7 @@ Parasitics                      dunefield_prach.spef,                  one RC se
                                 prach_partition.spef
 Constraints                     dunefield_prach_func.sdc,              func and shift
                                 dunefield_prach_shift.sdc
-Clock arrival by sink class     clock_arrival.csv                      SS and FF
+Clock arrival by sink class     clock_arrival.txt                      SS and FF
 =============================== ====================================== ====================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
@@ -183,9 +183,11 @@ scan_out   out   36    south   chain outputs
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In shift mode
-the scan ports have budgets of 2.0 ns at 5.0 ns, and in func mode 400 ps. The
-scan flops have only an inverting output, so each chain inverts its data
-once for every flop in it. A partition's chain holds about 1,200 flops
-(estimate). The port registers are in the chains, so ingress_ready,
+the scan ports have budgets of 2.0 ns at 5.0 ns. In func mode they keep the
+400 ps budgets, but scan_in and scan_out are given a second cycle for setup,
+because scan_en is low and no scan data is captured at speed. The SoC must
+therefore read scan_out only while shifting. The scan flops have only an
+inverting output, so each chain inverts its data once for every flop in it.
+A partition's chain holds 1,570 flops and a spine chain 1,785. The port registers are in the chains, so ingress_ready,
 report_valid, report_data and pass_out change with the chains' contents
 while scan_en is high, and the SoC must ignore them then.

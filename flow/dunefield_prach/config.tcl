@@ -44,7 +44,7 @@ set max_routing_layer   M7
 set clock_layers        M4-M7
 set spine_strap_pitch   10.0
 set mesh_width          1.6
-set mesh_pitch          21.6
+set mesh_pitch          8.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -57,3 +57,37 @@ set scan_chains         4
 set place_density       0.60
 set max_fanout          32
 set stitch_column       5.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set trunk_buffer        BUFx12f_ASAP7_75t_L
+
+# M6 and M7 take only the widths of their table (0.032, 0.16, 0.288 um and
+# up), so the trunk's wide wire is the next legal width above the minimum,
+# at twice the minimum spacing.
+set trunk_width         {M6:M7 0.16}
+set trunk_spacing       {M6:M7 *2}
+set root_inset          6.0
+set leaf_offset         3.0
+set delay_buffer        BUFx2_ASAP7_75t_L
+set delay_step          20
+set max_delay_chain     40
+set hold_margin         5
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+# M6 and M7 carry little beside the clock trunk and the long spine nets, so
+# they keep more of their capacity than the spine's crowded lower layers.
+set route_adjustment    {M2-M5 0.25 M6-M7 0.10}
+set fill_cells          {}
+foreach flavor {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# The platform leaves M8 and M9 without resistance. These are the extraction
+# rules' values in kohm/um, so that drop analysis can run on the mesh.
+set mesh_resistance     {M8 8.4e-3 M9 8.9e-3}

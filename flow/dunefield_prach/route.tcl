@@ -1,0 +1,61 @@
+# ============================================================================
+# route.tcl: global route, repair and detailed route of the top
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/cts.odb
+source flow/common/open.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_max_fanout $max_fanout [current_design]
+
+# Gcells over capacity, as the congestion report lists them
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set text [read [set channel [open $report]]][close $channel]
+    regexp -all {violation type} $text
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Any overflow stops the stage here, ahead of detailed routing.
+dict for {layers adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+if {[set overflow [overflow_count $build_dir/reports/congestion.rpt]]} {
+    error "route: $overflow gcells over capacity after global route"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+if {[set overflow [overflow_count $build_dir/reports/congestion_repair.rpt]]} {
+    error "route: $overflow gcells over capacity after repair"
+}
+connect_supplies $block
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -corner SS > $build_dir/reports/groute_setup.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/route_antennas.txt
+
+write_db  $build_dir/route.odb
+write_def $build_dir/route.def

@@ -1,0 +1,53 @@
+# ============================================================================
+# top.mk: top-level GDS, picture and sign-off targets
+# ============================================================================
+
+# The clock tree, routing and final stages come from the stage list. These
+# targets take the finished top from there.
+TOP_BUILD     := $(BUILD)/$(TOP)
+PARTITION_GDS := $(wildcard $(BUILD)/$(PARTITION)/final.gds)
+
+# ----------------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------------
+# The top's cells, then the partition's own stream, which brings the layouts
+# of its cells along. The memories inside it have no layout. Without the
+# partition's GDS its cell is left empty too, which only the checks ahead of
+# the decks accept. The reader takes a relative LEF path from the DEF's
+# folder, and would then place the mirrored partitions off the die as empty
+# dummies, so the partition's abstract is named by absolute path.
+TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(abspath $(PARTITION_DIR)/$(PARTITION).lef)
+TOP_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+                $(PARTITION_GDS)
+TOP_GDS_EMPTY = $(if $(PARTITION_GDS),fake.*,fake.*|$(PARTITION))
+
+.PHONY: top-gds
+top-gds: top-final
+	$(PYTHON) scripts/run_stage.py --stamp $(TOP_BUILD)/gds.stamp --log $(TOP_BUILD)/logs/gds.log \
+	    --inputs $(TOP_BUILD)/final.def $(TOP_GDS_LEFS) $(PARTITION_GDS) scripts/merge_gds.py \
+	    --outputs $(TOP_BUILD)/final.gds --env PLATFORM_DIR -- \
+	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_CELLS) --def $(TOP_BUILD)/final.def \
+	    --top $(TOP) --allow-empty '$(TOP_GDS_EMPTY)' -o $(TOP_BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+.PHONY: top-picture
+top-picture: top-final
+	env DESIGN=$(TOP) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$(TOP_BUILD)/final.png \
+	    $(PICTURE) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run needs the partition's own run for the levels check. Until
+# that has passed, top-signoff-layout judges timing and layout alone.
+.PHONY: top-signoff top-signoff-layout
+top-signoff: top-gds
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP)_full
+
+top-signoff-layout: top-final
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only timing,layout --out $(BUILD)/signoff/$(TOP)_layout
