@@ -118,7 +118,8 @@ following table.
        band, the power streamer and covariance engine move to its west
        mouth, and every region is sized to at most 65% density
        (specification, section 5.2).
-     - the first partition placement's density map
+     - run R02: the first partition placement, whose picture shows the
+       band holding the inverse FFT region alone (5,119 cells at 65%)
    * - R10
      - The top's IR share of 1.4% fails at a 50 um bump pitch with
        alternating rails. The SRAMs alone put 2.9 W/mm2 over the stacked
@@ -129,7 +130,9 @@ following table.
        pitch per rail, the feed points on the straps and the M8 and M9
        strap widths (specification, section 9). The integration notes state
        them as an assumption on the SoC.
-     - the first full sign-off, ir check at both levels (planned)
+     - runs R03 (partition drop 0.28%, passed) and R04 (top drop 2.07%
+       and 2.67% against 1.4%, failed and pending: the partitions draw 62.7
+       mW each against the 25 mW of the estimate)
    * - R11
      - The skew budget left out the OCV spread (35 ps at 5% over the 355
        ps of clock path not common to both ends) and the corner tracking of delay cells against wire
@@ -140,7 +143,7 @@ following table.
        clusters are fed from the H-tree, and the budget carries a
        corner-tracking term (specification, section 6.2).
      - the clock arrival table at SS and FF for the eight instances and the
-       spine (planned)
+       spine, on the sign-off layouts of runs R03 and R04 (make checks)
    * - R12
      - The locked cell counts of 48,000 and 28,000 allow up to three times
        the estimates under sign-off's size check. Choosing BUTTERFLY_UNITS
@@ -151,7 +154,8 @@ following table.
        the planned 24,000 and 14,000 cells are tracked, and the 54% outline
        bounds the area. A second unit is within the accepted range and
        shortens every occasion, so it serves the function.
-     - the cell count at first synthesis, with the chosen BUTTERFLY_UNITS
+     - run R01: 41,053 cells with one butterfly unit and 44,803 with two,
+       so one unit is kept
    * - R13
      - The functional port budgets applied only in func, so in shift the
        catch-all entry gave pass_in and pass_out 400 ps against 490 and 445
@@ -159,7 +163,7 @@ following table.
      - minor
      - The ingress, report and pass-through budgets apply in both modes
        (specification, section 8).
-     - the early sdc check in both modes
+     - the early sdc check in both modes, at both levels in CI
    * - S1
      - The power method from a fixed start vector returns zero when a strong
        preamble gives a rank-one covariance orthogonal to that vector, so
@@ -169,7 +173,9 @@ following table.
        diagonal entry (interface specification, section 5.6). This takes one run a slot,
        where starting from each of the eight unit vectors would take eight.
      - test_eigenvalue_rank_one_alternating_phase,
-       test_eigenvalue_with_silent_antenna, bench run roots
+       test_eigenvalue_with_silent_antenna, top bench run edge and partition
+       bench run full (full scale, antenna phases alternating 0 and 180
+       degrees)
    * - S2
      - The zone width had no unit, and zones did not start on whole bins, so
        the preamble index and timing advance of a detection were not
@@ -201,9 +207,9 @@ following table.
      - serious
      - None in the configuration. Sign-off's default power for a hardened
        block is that of the block's own run, so the top's run includes the
-       partitions' current. This is to be confirmed in the first full
-       sign-off.
-     - the first full sign-off, ir check at the top (planned)
+       partitions' current, drawn at their M5 pins.
+     - run R04: the top's ir check drew 62.7 mW at each partition and
+       failed (pending), which shows the partitions' current is counted
    * - S6
      - It was not defined which occasion a configuration word applies to,
        and the partitions had no time to find the root's inverse before the

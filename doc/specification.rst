@@ -37,11 +37,11 @@ Figure                          Value                   Basis
 Clock period                    0.888 ns (1.126 GHz)    target 1.125 GHz
 Cells, partition                41,053                  run R01 (plan 24,000)
 Cells, top level's own           14,000 (est.)           section 2
-Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000
+Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000 (plan)
 SRAM macros                     80                      8 x (8 + 2)
 Cycles per occasion             18,962 (est.)           section 3, limit 48,000
 Partition outline               135.6 x 135.5 um        section 5.1, frozen
-Die                             272.2 x 502.4 um (est.) section 5.3
+Die                             311.2 x 581.0 um        section 5.3, frozen
 Clock insertion delay           480 ps (budget)         limit 595 ps
 Clock skew                      80 ps (budget)          limit 100 ps
 Power at TT                     206 mW (est.)           section 9.1
@@ -267,6 +267,13 @@ Direction       Sum                                 um
 Width           2 x 116.1 + 40                      272.2
 Height          4 x 116.1 + 3 x 10 + 2 x 4          502.4
 =============== =================================== ===========
+
+With the frozen partition outline of 135.594 x 135.54 um (section 5.1), the
+same construction gives a die of 311.202 x 581.040 um: two partitions and a
+40.014 um spine across, and four rows on a pitch of 145.536 um (9.996 um
+channels, rounded to the M4 pitch so that the partitions' pins stay on the
+top's tracks) with margins at the north and south edges. The planned figures
+that follow use the 116.1 um outline of the estimate.
 
 The partition rows lie at the heights given in the following table,
 measured from the south edge of the die. The centre of the die (251.2 um)

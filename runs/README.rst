@@ -21,10 +21,15 @@ R02    prach_partition  placement    +33.9      0        -76 (3)   -         -  
 R03A   prach_partition  clock tree   +25.7      0        -98 (3)   -         -     9,748 (2)
 R03C   prach_partition  final        +2.2       0        +6.7      3 edges   3     9,931 (2)
 R03D   prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R04    dunefield_prach  placement    -108.3     -1,020   -         -         -     -
+R04A   dunefield_prach  final        +28.9      0        +6.1      0         0     -
+R04C   dunefield_prach  sign-off     +23.6      0        +3.3      0         (4)   5,051
+R05    both, flat       own checks   +13.3      0        +3.3      -         -     57,127 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
-(3) before hold repair.
+(3) before hold repair. (4) the DRC deck was stopped after 63 of 378
+windows. (5) all cells of the block, eight partitions and the spine.
 
 2. Records
 ==========
@@ -34,6 +39,10 @@ R03D   prach_partition  sign-off     +3.6       0        +3.3      0         0  
 - ``r02_partition_placement.rst``: first placement of the partition.
 - ``r03_partition_route.rst``: clock tree, routing and the first whole
   sign-off run of the partition.
+- ``r04_top_route.rst``: placement, clock trunk, routing and sign-off of the
+  top, with its drop miss.
+- ``r05_own_checks.rst``: flat timing, clock arrival table, cell shares,
+  scan shift, pass-through and four-state checks on the sign-off layouts.
 
 3. RTL freeze
 =============
