@@ -63,8 +63,14 @@ constrained and exceptions. Two items failed:
 Each partition draws 62.7 mW in its own run, against the 25 mW that the
 40 um bump pitch and the 1.6 um M8 and M9 straps of the specification were
 sized for, and the partitions' pins alone see up to 12.2 mV of the top's
-9.8 mV share. The fix is a denser bump array or a heavier mesh, which
-changes the assumption on the SoC, so both items stand in the pending list.
+9.8 mV share. Of each partition's 62.7 mW, 54.7 mW is memory power:
+the sign-off power check counts the fake memories' own Liberty internal
+power (37.7 mW a partition) and adds the specified 1.5 and 2.5 mW a macro (17
+mW) to it. With the specified memory power alone a partition would draw
+about 25.7 mW, close to the estimate. The next step is memory views whose
+power is the specified figure, and then a denser bump array or a heavier
+mesh if the drop still exceeds the share. Both items stand in the pending
+list.
 The drc check had judged 63 of its 378 windows when the run was stopped,
 after about 50 minutes, so drc, levels, goals, faults and record were not
 reached in this run. The partial markers included rules that stock blocks

@@ -54,8 +54,10 @@ RTL freeze is declared at commit 0b040e5 (see `runs/README.rst`).
 
 - Static IR drop at the top is 2.07% (VDD) and 2.67% (VSS) against its 1.4%
   share. Each partition draws 62.7 mW in its own run against the 25 mW that
-  the bump pitch and mesh of the specification were sized for, so the bump
-  array or the M8 and M9 mesh must be made denser.
+  the bump pitch and mesh of the specification were sized for, because the
+  fake memories' Liberty power (37.7 mW a partition) is counted on top of the
+  specified 17 mW. Memory views with the specified power come next, then a
+  denser bump array or mesh if the drop still exceeds the share.
 - The top's DRC deck did not finish in its run; partial markers in rules
   that stock blocks do not break (M4.W.5 in the spine, M5.W.5, M2.S.2,
   M2.S.6, M3.A.1) are not yet diagnosed, and the top's levels, goals, faults
