@@ -169,7 +169,7 @@ equivalence: $(CHECK_STAGE)
 	    $(REAL_BUILD)/$(PARTITION)/equivalence/inputs/netlist.v
 	$(call equivalence_job,$(PARTITION),$(PARTITION))
 
-early: $(CHECK_STAGE)
+early: $(CHECK_STAGE) memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --early $(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
 	    --out $(BUILD)/$(PARTITION)/early
 
@@ -183,17 +183,31 @@ ci-partition: check-floorplan equivalence early
 # The top is not placed in CI, so its early run judges the synthesized netlist.
 CI_GROUPS ?= lock,design,bench,mutants,coverage
 
+# ============================================================================
+# Memory power views
+# ============================================================================
+# Sign-off adds the specification's power to each memory instance, so it reads
+# views of the kit's memories with their placeholder power taken out.
+MEMORY_NAMES := fakeram7_256x32 fakeregfile_128x64
+MEMORY_VIEWS := $(foreach memory,$(MEMORY_NAMES),$(BUILD)/memories/$(memory).lib)
+
+.PHONY: memory-views
+memory-views: $(MEMORY_VIEWS)
+
+$(BUILD)/memories/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/memory_views.py
+	$(PYTHON) scripts/memory_views.py --out $(BUILD)/memories $<
+
 .PHONY: ci ci-model ci-checks ci-top
 ci: ci-model ci-checks ci-partition ci-top
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-ci-checks:
+ci-checks: memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(PARTITION)/ci
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
 
-ci-top: top-synth
+ci-top: top-synth memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
 
 # ============================================================================
@@ -203,7 +217,7 @@ ci-top: top-synth
 # partition and then on the top, and the project's own checks on the layouts
 # that sign-off wrote. make -k keeps going past a failing level.
 .PHONY: signoff partition-signoff
-partition-signoff: views gds
+partition-signoff: views gds memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(PARTITION)_full
 
 top-signoff: partition-signoff

@@ -6,7 +6,7 @@ prach_partition,excepted_endpoints,0
 prach_partition,exceptions,1
 prach_partition,hold_slack_ns,0.003325
 prach_partition,period_ns,0.888
-prach_partition,power_mw,62.6605
+prach_partition,power_mw,24.9879
 prach_partition,setup_slack_ns,0.003604
 prach_partition,synth_cells,41043
 prach_partition,timed_endpoints,32537

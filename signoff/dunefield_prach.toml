@@ -259,10 +259,12 @@ lib  = { slow = "build/prach_partition/views/prach_partition_SS.lib", fast = "bu
 
 [[macro]]
 name  = "fakeram7_256x32"
+lib   = "build/memories/fakeram7_256x32.lib"
 model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = "build/memories/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------

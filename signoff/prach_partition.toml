@@ -48,13 +48,17 @@ load_ff   = 5
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
+# The views hold the kit's timing without its placeholder power, since
+# power.macro_mw already gives each memory the specification's figure.
 
 [[macro]]
 name  = "fakeram7_256x32"
+lib   = "build/memories/fakeram7_256x32.lib"
 model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = "build/memories/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------

@@ -46,8 +46,8 @@ top-picture: top-final
 # The whole run needs the partition's own run for the levels check. Until
 # that has passed, top-signoff-layout judges timing and layout alone.
 .PHONY: top-signoff top-signoff-layout
-top-signoff: top-gds
+top-signoff: top-gds memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP)_full
 
-top-signoff-layout: top-final
+top-signoff-layout: top-final memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only timing,layout --out $(BUILD)/signoff/$(TOP)_layout
