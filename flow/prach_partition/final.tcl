@@ -35,6 +35,54 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 check_placement -verbose
 connect_supplies $block
 
+# ----------------------------------------------------------------------------
+# Memory pin edges
+# ----------------------------------------------------------------------------
+# Where a strap crosses a memory's supply bar at the pin edge, the M4
+# enclosure of its via stands 37 nm from the pin's wire, against 40 nm. The
+# router cannot see this, because the abstract shows the pin and not the bar.
+# Those vias are removed, and each bar keeps the vias of the straps further in.
+set pin_clearance [ord::microns_to_dbu 0.048]
+set removed_vias  0
+foreach memory [$block getInsts] {
+    if {[[$memory getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set pin_boxes {}
+    foreach iterm [$memory getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            lappend pin_boxes [$iterm getBBox]
+        }
+    }
+    set outline [$memory getBBox]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach via [$swire getWires] {
+                if {![$via isVia] || [$via getTechVia] eq "NULL"} {
+                    continue
+                }
+                if {[[[$via getTechVia] getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                if {[$via xMax] < [$outline xMin] || [$via xMin] > [$outline xMax] ||
+                    [$via yMax] < [$outline yMin] || [$via yMin] > [$outline yMax]} {
+                    continue
+                }
+                foreach pin $pin_boxes {
+                    set overlap [expr {[$via yMin] < [$pin yMax] && [$pin yMin] < [$via yMax]}]
+                    set gap [expr {max([$pin xMin] - [$via xMax], [$via xMin] - [$pin xMax])}]
+                    if {$overlap && $gap < $pin_clearance} {
+                        odb::dbSBox_destroy $via
+                        incr removed_vias
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts "Memory pin edges: $removed_vias supply vias removed"
+
 set violations [detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt]
 puts "Final: $violations router violations"
 check_wiring
