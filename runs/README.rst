@@ -25,11 +25,19 @@ R04    dunefield_prach  placement    -108.3     -1,020   -         -         -  
 R04A   dunefield_prach  final        +28.9      0        +6.1      0         0     -
 R04C   dunefield_prach  sign-off     +23.6      0        +3.3      0         (4)   5,051
 R05    both, flat       own checks   +13.3      0        +3.3      -         -     57,127 (5)
+R06    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R07    dunefield_prach  sign-off     +23.6      0        +3.3      0         2,268 5,051
+R08    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R08    dunefield_prach  final        +29.3      0        +6.1      0         0     5,056
+R08    dunefield_prach  sign-off     +18.8      0        +6.1      0         0     5,056
+R08    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
 (3) before hold repair. (4) the DRC deck was stopped after 63 of 378
 windows. (5) all cells of the block, eight partitions and the spine.
+The DRC column counts markers in rules that stock blocks do not break, on
+the windows that the deck ran.
 
 2. Records
 ==========
@@ -43,6 +51,12 @@ windows. (5) all cells of the block, eight partitions and the spine.
   top, with its drop miss.
 - ``r05_own_checks.rst``: flat timing, clock arrival table, cell shares,
   scan shift, pass-through and four-state checks on the sign-off layouts.
+- ``r06_memory_power.rst``: memory views with the specified memory power
+  alone, and the partition's sign-off run on them.
+- ``r07_top_signoff.rst``: the first whole sign-off run of the top, with
+  its drop and DRC misses and the scan ports' evidence.
+- ``r08_grid_fixes.rst``: spine straps, partition via stacks and memory
+  vias, and the sign-off runs of both levels and the own checks after them.
 
 3. RTL freeze
 =============

@@ -1,4 +1,18 @@
 name,figure,value
+dunefield_prach,bench_occasion_cycles,27878
+dunefield_prach,cell_area_um2,5056.3
+dunefield_prach,core_area_um2,21729.4
+dunefield_prach,die_area_um2,180821
+dunefield_prach,excepted_endpoints,144
+dunefield_prach,exceptions,5
+dunefield_prach,hold_slack_ns,0.006086
+dunefield_prach,multicycles,3
+dunefield_prach,period_ns,0.888
+dunefield_prach,power_mw,226.913
+dunefield_prach,setup_slack_ns,0.018758
+dunefield_prach,synth_cells,21915
+dunefield_prach,timed_endpoints,37992
+dunefield_prach,wire_length_um,551088
 prach_partition,cell_area_um2,6509.49
 prach_partition,core_area_um2,17797.4
 prach_partition,die_area_um2,18378.4
