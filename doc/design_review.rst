@@ -130,9 +130,10 @@ following table.
        pitch per rail, the feed points on the straps and the M8 and M9
        strap widths (specification, section 9). The integration notes state
        them as an assumption on the SoC.
-     - runs R03 (partition drop 0.28%, passed) and R04 (top drop 2.07%
-       and 2.67% against 1.4%, failed and pending: the partitions draw 62.7
-       mW each against the 25 mW of the estimate)
+     - runs R03 and R06 (partition drop 0.28%, passed), R04 and R07 (top
+       drop up to 2.76% against 1.4%, failed in the spine's end rows and
+       edges) and R08 (top drop 1.07% VDD and 1.00% VSS, passed, with M5
+       straps at 5 um per rail and an M6 strap in each end row)
    * - R11
      - The skew budget left out the OCV spread (35 ps at 5% over the 355
        ps of clock path not common to both ends) and the corner tracking of delay cells against wire
@@ -143,7 +144,9 @@ following table.
        clusters are fed from the H-tree, and the budget carries a
        corner-tracking term (specification, section 6.2).
      - the clock arrival table at SS and FF for the eight instances and the
-       spine, on the sign-off layouts of runs R03 and R04 (make checks)
+       spine, on the sign-off layouts of runs R03 and R04 (run R05) and of
+       run R08 (451 ps of insertion and 36 ps of skew at SS, 296 ps and 42
+       ps at FF; make checks)
    * - R12
      - The locked cell counts of 48,000 and 28,000 allow up to three times
        the estimates under sign-off's size check. Choosing BUTTERFLY_UNITS
@@ -208,8 +211,9 @@ following table.
      - None in the configuration. Sign-off's default power for a hardened
        block is that of the block's own run, so the top's run includes the
        partitions' current, drawn at their M5 pins.
-     - run R04: the top's ir check drew 62.7 mW at each partition and
-       failed (pending), which shows the partitions' current is counted
+     - runs R04, R07 and R08: the top's ir check counts each partition
+       with the power of its own run (62.7 mW in R04, 24.99 mW from R06 on,
+       once the memory views carry the specified power alone)
    * - S6
      - It was not defined which occasion a configuration word applies to,
        and the partitions had no time to find the root's inverse before the

@@ -107,7 +107,8 @@ section 7).
 ==================
 
 The block draws about 206 mW at TT (estimate), 136 mW of it in the 80 SRAMs,
-or about 294 mA on each rail at 0.70 V. The SRAM rows put 2.9 W/mm2 on bands
+or about 294 mA on each rail at 0.70 V. The sign-off power check of run R08
+reads 227 mW on the bench's workload, with the SRAMs at the same 136 mW. The SRAM rows put 2.9 W/mm2 on bands
 along the east and west edges of the die. Static IR drop is limited to 2% per
 rail, of which 0.6% is taken inside the partitions and 1.4% from the bumps to
 the partition pins. The block's supply design rests on the assumption on the
@@ -134,12 +135,21 @@ M9 straps                    1.6 um wide, north to south, each rail every 8 um,
                              VDD and VSS alternating
 M8 straps                    1.6 um wide, east to west, each rail every 8 um,
                              VDD and VSS alternating
-Drop to the partition pins   3.2 mV (estimate) against 9.8 mV
+Drop to the partition pins   3.2 mV (estimate) against 9.8 mV; sign-off
+                             of run R08 reads 7.5 mV (VDD) and 4.8 mV (VSS)
+                             at the partitions and 7.0 mV (VSS) in the spine
 ============================ ================================================
 
-A coarser bump array can be accepted up to a pitch of about 50 um per rail,
-where the estimated drop is about half the share. Any other array must be
-checked with the block's IR analysis before it is agreed.
+The sign-off drop on this array leaves about 2.3 mV of the share, so any
+other array, a coarser one in particular, must be checked with the block's
+IR analysis before it is agreed.
+
+Memory power in the drop analysis is the specification's figure of 1.5 mW for
+each 256x32 memory and 2.5 mW for each 128x64 register file. The kit's memory
+views carry placeholder power of their own (3.0 and 6.1 mW an instance at
+1.125 GHz), so sign-off reads copies of them without it, which
+``scripts/memory_views.py`` writes at build time. An SoC analysis that uses
+the kit's views unchanged will count the memories about three times over.
 
 6. Partition port budgets
 =========================
@@ -185,8 +195,10 @@ Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In shift mode
 the scan ports have budgets of 2.0 ns at 5.0 ns. In func mode they keep the
 400 ps budgets, but scan_in and scan_out are given a second cycle for setup,
-because scan_en is low and no scan data is captured at speed. The SoC must
-therefore read scan_out only while shifting. The scan flops have only an
+because scan_en is low and no scan data is captured at speed. Both
+testbenches change scan_in at every clock edge in every func run, so that a
+netlist which captured it would fail the run. The SoC must therefore read
+scan_out only while shifting. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
 A partition's chain holds 1,570 flops and a spine chain 1,785. The port registers are in the chains, so ingress_ready,
 report_valid, report_data and pass_out change with the chains' contents

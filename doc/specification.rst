@@ -566,3 +566,22 @@ is about 85 bumps per rail, each carrying 3.4 mA on average and 6.6 mA over
 the macro bands (estimate). The figures rest on the power estimate and the
 typical-only SRAM figures, and the IR check of the first full sign-off
 replaces them.
+
+9.4 Spine and partition straps
+------------------------------
+
+The spine's cells reach the mesh through M7 straps at 10 um per rail, M6
+straps at 10.8 um per rail and M5 straps at 5 um per rail, placed so that a
+strap of each rail lies within 4 um of each spine edge. The rows at the two
+ends of the core get one more M6 strap each, VDD at the south end and VSS at
+the north end, because the regular M6 pitch leaves them up to 8 um from a
+strap of that net. The port buffers and the pass-through flops crowd those
+rows and the spine's edges, and with M5 straps at 10 um per rail the M1 and
+M2 rails between straps raised the top's drop to 2.0% (VDD) and 2.8% (VSS)
+in run R07, although the mesh estimate above holds away from the spine.
+With the straps described here, run R08 reads 1.07% (VDD) and 1.00% (VSS).
+
+Over each partition, M6 and M7 straps at the spine's pitches carry the
+partition's M5 straps up to the M8 mesh. Vias stacked straight from M5 to M8
+would leave M6 pads taller than the 0.64 um that M6 allows across its
+direction, and V7 cuts without M7 enclosure.

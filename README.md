@@ -14,13 +14,15 @@ bus through exactly three register stages.
 
 The routed partition (run R03): eight profile memories and two covariance
 memories in two rows on the east side, every port on the west edge. The top
-(run R04) places eight of them, the west column mirrored, around a 40 um
-spine on a 311.2 x 581.0 um die.
+(runs R04 and R08) places eight of them, the west column mirrored, around a
+40 um spine on a 311.2 x 581.0 um die.
 
-**Status: not signed off.** The partition's whole sign-off run ends SIGNOFF
-OPEN (27 checks pass, mutants open). The top's run passed every check it
-reached except static IR drop; its DRC deck did not finish, so the top has
-no verdict yet. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The whole sign-off runs of run R08 end
+SIGNOFF OPEN at both levels. The partition passes 26 checks and has its
+mutants open (24 of 30 caught against 26). The top passes 28 checks, DRC and
+static IR drop among them, and its levels check stays open only because the
+partition's run is OPEN. Every open item is listed in `signoff/pending`
+and below.
 
 ## Targets and results
 
@@ -30,45 +32,49 @@ commit of the scripts that made it.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Occasion throughput (`bench_occasion_cycles`) | 48,000 cycles | 27,878 | top bench workload, 24d271c |
-| Setup at SS, partition sign-off | 0 | +3.6 ps | R03, 2d8cf03 |
-| Hold at FF, partition sign-off | 0 | +3.3 ps | R03, 2d8cf03 |
-| Setup at SS / hold at FF, top sign-off | 0 | +23.6 ps / +3.3 ps | R04, 07e013d |
-| Setup at SS / hold at FF, flat with extracted parasitics | 0 | +13.3 ps / +3.3 ps | R05, 07e013d |
-| Insertion delay, pin to any flop or SRAM pin | 595 ps | 449.6 ps SS, 295.8 ps FF | R05, 07e013d |
-| Skew over the whole domain | 100 ps | 33.5 ps SS, 39.7 ps FF | R05, 07e013d |
-| Hold buffers | under 10% of cell area | 3.1% | R05, 07e013d |
-| SLVT cells | at most 32% | 8.9% | R05, 07e013d |
-| Static IR drop, partition share | 0.6% | 0.28% | R03, 2d8cf03 |
-| Static IR drop, top share | 1.4% | 2.07% VDD, 2.67% VSS (open) | R04, 07e013d |
-| Pass-through depth | exactly 3 stages | 3 on the sign-off netlist and in every bench run | R05, 07e013d |
-| Power streams at the adder | same cycle, at most 4 after the output register | 3 for all eight | R05, 07e013d |
+| Occasion throughput (`bench_occasion_cycles`) | 48,000 cycles | 27,878 | top bench workload, 3df952d |
+| Setup at SS / hold at FF, partition sign-off | 0 | +3.6 ps / +3.3 ps | R08, 71eed52 |
+| Setup at SS / hold at FF, top sign-off | 0 | +18.8 ps / +6.1 ps | R08, 394b7b4 |
+| Setup at SS / hold at FF, flat with extracted parasitics | 0 | +8.9 ps / +6.1 ps | R08, 394b7b4 |
+| Insertion delay, pin to any flop or SRAM pin | 595 ps | 450.5 ps SS, 296.0 ps FF | R08, 394b7b4 |
+| Skew over the whole domain | 100 ps | 35.5 ps SS, 41.5 ps FF | R08, 394b7b4 |
+| Hold buffers | under 10% of cell area | 3.1% | R08, 394b7b4 |
+| SLVT cells | at most 32% | 9.0% | R08, 394b7b4 |
+| Static IR drop, partition share | 0.6% | 0.27% VDD, 0.28% VSS | R08, 71eed52 |
+| Static IR drop, top share | 1.4% | 1.07% VDD, 1.00% VSS | R08, 394b7b4 |
+| Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 226.8 mW in all | R08, 394b7b4 |
+| Pass-through depth | exactly 3 stages | 3 on the sign-off netlist and in every bench run | R08, 394b7b4 |
+| Power streams at the adder | same cycle, at most 4 after the output register | 3 for all eight | R08, 394b7b4 |
 | Partition cells (planned 24,000) | 48,000, x1.5 at synthesis | 41,053 | R01, 133fd6f |
-| Spine's own cells (planned 14,000) | 28,000, x1.5 at synthesis | 34,168 placed, 31,780 logic | R04, 07e013d |
-| Coverage, lines and branches | 90% | 99.4% and 99.0% (partition), 99.6% and 99.5% (top) | CI, 0b632e0 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 80% (open) and 90%, top passed | CI, 89dcade |
+| Spine's own cells (planned 14,000) | 28,000, x1.5 at synthesis | 34,170 placed | R08, 394b7b4 |
+| Coverage, lines and branches | 90% | 99.4% and 99.0% (partition), 99.6% and 99.5% (top) | R08, 394b7b4 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 80% (open) and 90%, top passed | R08, 394b7b4 |
 
 RTL freeze is declared at commit 0b040e5 (see `runs/README.rst`).
 
 ## Open items
 
-- Static IR drop at the top is 2.07% (VDD) and 2.67% (VSS) against its 1.4%
-  share. Each partition draws 62.7 mW in its own run against the 25 mW that
-  the bump pitch and mesh of the specification were sized for, because the
-  fake memories' Liberty power (37.7 mW a partition) is counted on top of the
-  specified 17 mW. Memory views with the specified power come next, then a
-  denser bump array or mesh if the drop still exceeds the share.
-- The top's DRC deck did not finish in its run; partial markers in rules
-  that stock blocks do not break (M4.W.5 in the spine, M5.W.5, M2.S.2,
-  M2.S.6, M3.A.1) are not yet diagnosed, and the top's levels, goals, faults
-  and record checks were not reached.
 - Partition mutants: 24 of 30 are caught. The six survivors change no output
-  under inputs that the interface allows (see `signoff/pending`).
+  under inputs that the interface allows (see `signoff/pending`). The top's
+  levels check stays open for as long as the partition's run is OPEN.
 - The scan ports take a second setup cycle in func mode, where scan_en is
-  held low, in place of the plan's single-cycle 400 ps budget.
+  held low, in place of the plan's single-cycle 400 ps budget. Both benches
+  change scan_in at every edge in every func run, and a run with scan_en
+  raised for four cycles fails on the routed netlist (run R07).
+- The sign-off power check counts the kit's memory models at the
+  specification's 1.5 and 2.5 mW only, through memory views without the
+  models' own placeholder power (`scripts/memory_views.py`). Power and drop
+  therefore rest on the specification's memory figures (estimates).
+- Flat timing reads 214 driver pins without parasitics. Each drives a net
+  with no load (205 unused CON and 8 unused SN outputs of full adders, and
+  one unused tie cell), so no timed path crosses them.
 - The partition holds 41,053 cells against the planned 24,000, so its
   outline is 135.6 um rather than 116 um and the die grows to 311.2 x
-  581.0 um. The partition's hold slack at FF (+3.3 ps) is thin.
+  581.0 um. The partition's hold slack at FF (+3.3 ps) is thin, and flat
+  timing reads +6.1 ps.
+- DRC is judged on the sampled windows of the sign-off command (40 of 196 in
+  the partition, 378 of 1,888 at the top); the rest of each die is not
+  checked.
 
 ## Layout of the repository
 
