@@ -42,7 +42,7 @@ commit of the scripts that made it.
 | SLVT cells | at most 32% | 9.0% | R08, 394b7b4 |
 | Static IR drop, partition share | 0.6% | 0.27% VDD, 0.28% VSS | R08, 71eed52 |
 | Static IR drop, top share | 1.4% | 1.07% VDD, 1.00% VSS | R08, 394b7b4 |
-| Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 226.8 mW in all | R08, 394b7b4 |
+| Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 226.9 mW in all | R08, 394b7b4 |
 | Pass-through depth | exactly 3 stages | 3 on the sign-off netlist and in every bench run | R08, 394b7b4 |
 | Power streams at the adder | same cycle, at most 4 after the output register | 3 for all eight | R08, 394b7b4 |
 | Partition cells (planned 24,000) | 48,000, x1.5 at synthesis | 41,053 | R01, 133fd6f |
