@@ -14,6 +14,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 export NUM_THREADS     ?= 8
+SIGNOFF_THREADS        ?= $(NUM_THREADS)
 export BUTTERFLY_UNITS ?= 1
 
 PARTITION  := prach_partition
@@ -170,7 +171,7 @@ equivalence: $(CHECK_STAGE)
 	$(call equivalence_job,$(PARTITION),$(PARTITION))
 
 early: $(CHECK_STAGE) memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --early $(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(SIGNOFF_THREADS) --early $(BUILD)/$(PARTITION)/$(CHECK_STAGE).def \
 	    --out $(BUILD)/$(PARTITION)/early
 
 # The partition's flow through global placement, its floorplan and scan
@@ -204,11 +205,11 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 ci-checks: memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(PARTITION)/ci
-	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(PARTITION)/ci
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
 
 ci-top: top-synth memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
 
 # ============================================================================
 # Sign-off
@@ -218,7 +219,7 @@ ci-top: top-synth memory-views
 # that sign-off wrote. make -k keeps going past a failing level.
 .PHONY: signoff partition-signoff
 partition-signoff: views gds memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(PARTITION)_full
+	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(PARTITION)_full
 
 top-signoff: partition-signoff
 

@@ -47,7 +47,7 @@ top-picture: top-final
 # that has passed, top-signoff-layout judges timing and layout alone.
 .PHONY: top-signoff top-signoff-layout
 top-signoff: top-gds memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --out $(BUILD)/signoff/$(TOP)_full
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_full
 
 top-signoff-layout: top-final memory-views
-	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(NUM_THREADS) --only timing,layout --out $(BUILD)/signoff/$(TOP)_layout
+	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --only timing,layout --out $(BUILD)/signoff/$(TOP)_layout
