@@ -51,3 +51,19 @@ top-signoff: top-gds memory-views
 
 top-signoff-layout: top-final memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --only timing,layout --out $(BUILD)/signoff/$(TOP)_layout
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+# The sign-off drop analysis feeds the grid at the bumps of the SoC's array.
+# The straps' first centres follow the M8 and M9 mesh offset of the grid.
+BUMP_ARGS := --die 311.202 581.04 --pitch 40 --pad 16 --bump VDD=20,20 VSS=40,40 \
+             --strap VDD=6 VSS=2 --strap-pitch 8 --strap-width 1.6 --points 3 --point-step 5 \
+             --config $(SIGNOFF_$(TOP))
+
+.PHONY: bump-sources check-bump-sources
+bump-sources:
+	$(PYTHON) scripts/bump_sources.py $(BUMP_ARGS) --write
+
+check-bump-sources:
+	$(PYTHON) scripts/bump_sources.py $(BUMP_ARGS)
