@@ -42,8 +42,13 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
 
+    # A cell that an earlier stream already brought (a standard cell inside
+    # the partition's stream) is replaced, not added to, or every shape of
+    # it would stand twice.
+    streams = db.LoadLayoutOptions()
+    streams.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, streams)
 
     empty = []
     for cell in layout.each_cell():

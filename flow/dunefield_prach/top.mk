@@ -5,15 +5,15 @@
 # The clock tree, routing and final stages come from the stage list. These
 # targets take the finished top from there.
 TOP_BUILD     := $(BUILD)/$(TOP)
-PARTITION_GDS := $(wildcard $(BUILD)/$(PARTITION)/final.gds)
+PARTITION_GDS := $(BUILD)/$(PARTITION)/final.gds
 
 # ----------------------------------------------------------------------------
 # GDS merge
 # ----------------------------------------------------------------------------
 # The top's cells, then the partition's own stream, which brings the layouts
-# of its cells along. The memories inside it have no layout. Without the
-# partition's GDS its cell is left empty too, which only the checks ahead of
-# the decks accept. The reader takes a relative LEF path from the DEF's
+# of its cells along. The memories inside it have no layout. The partition's
+# stream is made first, so that a clean build never writes the top with an
+# empty partition cell. The reader takes a relative LEF path from the DEF's
 # folder, and would then place the mirrored partitions off the die as empty
 # dummies, so the partition's abstract is named by absolute path.
 TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -21,10 +21,10 @@ TOP_GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(abspath $(PARTITION_DIR)/$(PARTITION).lef)
 TOP_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
                 $(PARTITION_GDS)
-TOP_GDS_EMPTY = $(if $(PARTITION_GDS),fake.*,fake.*|$(PARTITION))
+TOP_GDS_EMPTY = fake.*
 
 .PHONY: top-gds
-top-gds: top-final
+top-gds: top-final gds
 	$(PYTHON) scripts/run_stage.py --stamp $(TOP_BUILD)/gds.stamp --log $(TOP_BUILD)/logs/gds.log \
 	    --inputs $(TOP_BUILD)/final.def $(TOP_GDS_LEFS) $(PARTITION_GDS) scripts/merge_gds.py \
 	    --outputs $(TOP_BUILD)/final.gds --env PLATFORM_DIR -- \
