@@ -331,7 +331,8 @@ scan_out          out   4     scan chain outputs
    occasion_end.
 3. The partition runs the inverse FFT and then sends 256 power beats.
 4. The spine sends eight candidate beats. The partition may receive them at any
-   time after its last power beat.
+   time after its last power beat. Any eight bins may be sent, in any order and
+   with repeats, and each gives its slot's window as in section 5.5.
 5. Once the previous occasion's eigenvalues have been sent, the partition forms
    the covariances, releases the profile memories and clears them in 256
    cycles, then raises profile_free. It sends the eight eigenvalue beats when
@@ -348,6 +349,25 @@ Samples, occasion_start, occasion_end and candidates reach every partition
 with the same latency, and power and eigenvalue beats return with the same
 latency. The power streams reach the top adder exactly three cycles after each
 partition's output register.
+
+7.4 Outputs between beats
+-------------------------
+
+power_data and eigen_data are not reset. They are driven from engines whose
+clocks stop when idle, so they hold between beats. What each carries while its
+valid bit is low is given in the following table.
+
+=========== =================================================================
+Port        While the valid bit is low
+=========== =================================================================
+power_data  the last beat of the previous stream, except in the seven cycles
+            before the first beat of a stream, in which the power pipeline
+            fills and the value is unspecified
+eigen_data  the last beat (slot 7) of the previous occasion, until the first
+            beat of the next
+=========== =================================================================
+
+After power-up and after a reset both are unspecified until their next beat.
 
 8. Memories
 ===========

@@ -281,12 +281,14 @@ def spectrum_entries(spectra, pairs=None):
     return [(a, k, *spectra[a][k]) for a, k in pairs]
 
 
-def partition_occasion(root, entries):
+def partition_occasion(root, entries, bins=None):
     partition = model.Partition()
     partition.start(root)
     for entry in entries:
         partition.sample(*entry)
-    bins, _ = model.pick_candidates(partition.end())
+    power = partition.end()
+    if bins is None:
+        bins, _ = model.pick_candidates(power)
 
     events = [model.start_event(root)]
     events += [model.sample_event(*entry) for entry in entries]
@@ -351,7 +353,15 @@ def part_quadrature():
     for scale in (1.0, 1.4, 0.7):
         preambles = [(60 * scale * 1.25 ** i, 3 + 16 * i) for i in range(8)]
         events += partition_occasion(22, spectrum_entries(quadrature_spectra(rng, 22, preambles, 2)))
-    return "antenna pairs in quadrature, eight magnitudes an occasion", events
+
+    # Two equal preambles 1.5 samples apart leave the power method unsettled
+    # after its eight products, so the eigenvalue moves with every bit that
+    # the normalization keeps. The products in the windows across the two
+    # peaks are 28 to 31 bits long.
+    spectra = model.antenna_spectra(random.Random(331), 22, range(8), [(400, 1, 0, 20.0), (400, 1, 0, 21.5)], 20)
+    events += partition_occasion(22, spectrum_entries(spectra), list(range(35, 43)))
+    return "antenna pairs in quadrature, eight magnitudes an occasion, then two close preambles " \
+           "with candidates on eight consecutive bins", events
 
 
 def part_reset():

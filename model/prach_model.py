@@ -409,6 +409,9 @@ def candidate_event(n):
     return (EVENT_CANDIDATE << 60) | n
 
 
+# Only the beats are listed. Between streams the ports hold the last beat
+# (the interface specification, section 7.4), so a testbench compares each
+# idle cycle with the beat it saw last.
 def run_partition(events):
     partition = Partition()
     power = []

@@ -57,6 +57,8 @@ the windows that the deck ran.
   its drop and DRC misses and the scan ports' evidence.
 - ``r08_grid_fixes.rst``: spine straps, partition via stacks and memory
   vias, and the sign-off runs of both levels and the own checks after them.
+- ``r09_partition_mutants.rst``: the partition testbench against the six
+  mutant survivors, with output hold checks between beats.
 
 3. RTL freeze
 =============
