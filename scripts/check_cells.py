@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_cells.py: hold-buffer area, SLVT share and utilization
+# check_cells.py: cell classes, hold-buffer area, SLVT share, utilization
 # ============================================================================
 
 import argparse
@@ -16,6 +16,20 @@ SLVT_LIMIT = 32.0
 # The repair names every buffer it adds for hold holdN, and the clock tree,
 # port and setup repairs use other names, so the prefix tells them apart.
 HOLD_NAME = re.compile(r"^hold\d+$")
+
+# Cell classes go by name where a step names its cells: clock_* is the
+# hand-placed trunk, clkbuf_* the tree builder's, REPEATER_NAME the repair's
+# buffers and inverters (input and output at the ports) and _N_ synthesis.
+# Masters give the rest: SDF scan flops, ICG clock gates in the clock tree,
+# and fill, decap and tap cells. A buffer or inverter under any other name
+# fails the check, so that a new step's cells are not counted as logic.
+CLOCK_NAME = re.compile(r"^(clock_|clkbuf_)")
+REPEATER_NAME = re.compile(r"^(load_slew|rebuffer|input|output|fanout|max_length)\d+$")
+SYNTHESIS_NAME = re.compile(r"^([\w.\[\]]+\.)?_\d+_$")
+PHYSICAL_CLASSES = {"FILLER": "fill", "DECAP": "decap", "TAPCELL": "tap"}
+CLASS_ORDER = ["functional", "scan flops", "clock tree", "repeaters", "hold buffers",
+               "fill", "decap", "tap", "memories"]
+PARTITION_MASTER = "prach_partition"
 
 
 def read_def(path):
@@ -56,17 +70,44 @@ def read_def(path):
     return design
 
 
+def placement_class(name, master, kind):
+    if kind == "macro":
+        return None if master == PARTITION_MASTER else "memories"
+    if kind == "physical":
+        for prefix, label in PHYSICAL_CLASSES.items():
+            if master.startswith(prefix):
+                return label
+        raise CheckError(f"{name} ({master}): physical cell of no known class")
+    if HOLD_NAME.match(name):
+        return "hold buffers"
+    if CLOCK_NAME.match(name) or kind == "clock_gate":
+        return "clock tree"
+    if kind == "flop" and master.startswith("SDF"):
+        return "scan flops"
+    if kind in ("buffer", "inverter"):
+        if REPEATER_NAME.match(name):
+            return "repeaters"
+        if not SYNTHESIS_NAME.match(name):
+            raise CheckError(f"{name} ({master}): buffer or inverter of no known step")
+    return "functional"
+
+
 def measure(design, library):
     cells = slvt = 0
     cell_area = slvt_area = hold_area = tap_area = macro_area = 0.0
     hold_count = 0
     macro_boxes = []
+    classes = {label: [0, 0.0] for label in CLASS_ORDER}
     for name, master, location in design["components"]:
         if master not in library or library[master]["size"] is None:
             raise CheckError(f"no LEF size for {master}")
         width, height = library[master]["size"]
         area = width * height
         kind = cell_class(master, library)
+        label = placement_class(name, master, kind)
+        if label:
+            classes[label][0] += 1
+            classes[label][1] += area
         if kind == "macro":
             macro_area += area
             if location is None:
@@ -109,7 +150,7 @@ def measure(design, library):
     return {
         "cells": cells, "cell_area": cell_area, "slvt": slvt, "slvt_area": slvt_area,
         "hold": hold_count, "hold_area": hold_area, "tap_area": tap_area, "macro_area": macro_area,
-        "row_area": row_area, "core_area": core_area,
+        "row_area": row_area, "core_area": core_area, "classes": classes,
     }
 
 
@@ -185,6 +226,32 @@ def main():
             failures.append(f"whole design: SLVT {slvt_share:.1f} % of cells")
     lines.append("")
     lines.append("  rows %: cells and taps over the placement rows; core %: cells, taps and memories over the core")
+
+    # Classes of each level's own cells
+    if results:
+        lines.append("")
+        lines.append("Placed cells by class, each level's own, partitions excluded; areas in um2")
+        header = f"  {'class':<16}"
+        for name, _, _ in results:
+            header += f"{name + ' cells':>24}{'area':>11}"
+        lines.append(header)
+        for label in CLASS_ORDER:
+            row = f"  {label:<16}"
+            for _, _, figures in results:
+                count, area = figures["classes"][label]
+                row += f"{count:>24}{area:>11.1f}"
+            lines.append(row)
+
+        # Hold buffers by level
+        levels = [(name, figures["copies"], figures["classes"]["hold buffers"][0]) for name, _, figures in results]
+        total = sum(copies * count for _, copies, count in levels)
+        if total:
+            lines.append("")
+            parts = [f"{name} {copies * count}" + (f" ({copies} x {count})" if copies > 1 else "")
+                     for name, copies, count in levels]
+            lines.append(f"  hold buffers in the block: {total}, " + ", ".join(parts))
+            for name, copies, count in levels:
+                lines.append(f"  {name + ' share':<24}{100.0 * copies * count / total:>6.1f} %")
     lines.extend(f"FAIL {failure}" for failure in failures)
     Path(args.table).parent.mkdir(parents=True, exist_ok=True)
     Path(args.table).write_text("\n".join(lines) + "\n")

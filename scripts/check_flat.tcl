@@ -48,6 +48,86 @@ foreach {check side} {setup max hold min} {
 puts "FLAT mode $mode corner $corner $figures"
 
 # ----------------------------------------------------------------------------
+# Partition ports
+# ----------------------------------------------------------------------------
+# The partition's budgets count from the mean clock arrival at its registers,
+# midway between early and late, without memories and clock gates. The mean
+# is taken here on the derated arrivals, before the section below unsets them.
+if {[info exists ::env(CHECK_PORTS)]} {
+    set handle [open $::env(CHECK_PORTS) w]
+    puts $handle "mode $mode corner $corner period [get_property [get_clocks core_clk] period]"
+
+    set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name==prach_partition" *] {get_full_name $cell}]]
+    set sums {}
+    set counts {}
+    foreach instance $instances {
+        dict set sums $instance 0.0
+        dict set counts $instance 0
+    }
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        set instance [lindex [split [get_full_name $pin] /] 0]
+        if {![dict exists $counts $instance]} {
+            continue
+        }
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match fake* $master] || [string match ICG* $master]} {
+            continue
+        }
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        dict set sums $instance [expr {[dict get $sums $instance] + $arrival}]
+        dict incr counts $instance
+    }
+
+    foreach instance $instances {
+        set count [dict get $counts $instance]
+        set mean [expr {$count ? [dict get $sums $instance] / $count : "none"}]
+        puts $handle "mean $instance $mean $count"
+        foreach pin [get_pins $instance/*] {
+            set port [lindex [split [get_full_name $pin] /] end]
+            if {$port eq "core_clk"} {
+                continue
+            }
+            set others [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] - 1}]
+            set values {}
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                              slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+                set value [get_property $pin $property]
+                lappend values [expr {$value eq "" ? "none" : $value}]
+            }
+            puts $handle "pin $instance $port [get_property $pin direction] $others $values"
+        }
+    }
+    puts $handle "end [llength $instances]"
+    close $handle
+    puts "FLAT ports $corner [llength $instances] instances"
+}
+
+# ----------------------------------------------------------------------------
+# Worst hold paths
+# ----------------------------------------------------------------------------
+# One path for each endpoint. The count leaves room for the top's listing,
+# which drops the paths that stay inside one partition.
+if {[info exists ::env(CHECK_HOLD_PATHS)]} {
+    set handle [open $::env(CHECK_HOLD_PATHS) w]
+    set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1]
+    foreach path $paths {
+        set line [format %.2f [get_property $path slack]]
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[get_property $pin is_port]} {
+                append line " [get_full_name $pin] port -"
+            } else {
+                append line " [get_full_name $pin] [get_property [get_property $pin instance] ref_name]"
+                append line " [get_property $pin lib_pin_name]"
+            }
+        }
+        puts $handle $line
+    }
+    puts $handle "end [llength $paths]"
+    close $handle
+    puts "FLAT hold paths $corner [llength $paths]"
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 # Insertion and skew are read on propagated arrivals without the OCV

@@ -31,9 +31,18 @@ checks_estimate = $(foreach level,$(PARTITION) $(TOP),$(if $(call checks_signed,
 
 CHECKS_PARTITION_LEF ?= $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
 CHECKS_PASS_NETLIST  ?= $(call checks_netlist,$(TOP))
+CHECKS_HOLD_CORNER   ?= FF
+
+# The tables in doc/ are rewritten only from the sign-off layouts of both
+# levels, and name CHECKS_RUN as the run that made them. It must follow the
+# run whose layouts the sign-off folders hold.
+CHECKS_RUN    ?= R08
+CHECKS_DOCS   ?= $(if $(and $(call checks_signed,$(PARTITION)),$(call checks_signed,$(TOP))),doc)
+checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_RUN)")
 
 .PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
-        check-parasitics check-flat-runs check-flat check-clocks check-partition-clocks check-cells
+        check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
+        check-partition-clocks check-hold check-cells
 
 define newline
 
@@ -41,7 +50,8 @@ define newline
 endef
 
 # Run with make -k, so that one failure does not hide the other verdicts
-checks: check-four-state check-passthrough check-scan check-flat check-clocks check-partition-clocks check-cells
+checks: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
+        check-partition-clocks check-hold check-cells
 
 # ============================================================================
 # Four-state simulation
@@ -102,7 +112,9 @@ define checks_flat_run
 	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
 	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION))" \
 	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(2)) $(call checks_partitions,$(2))" \
+	    CHECK_PORTS=$(CHECKS_DIR)/flat/ports_$(1)_$(2).txt \
 	    $(if $(filter func,$(1)),CHECK_ARRIVALS=$(CHECKS_DIR)/flat/arrivals_$(2).txt) \
+	    $(if $(filter func:$(CHECKS_HOLD_CORNER),$(1):$(2)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/flat/hold_paths_$(2).txt) \
 	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/flat/$(1)_$(2).log 2>&1
 
 endef
@@ -121,10 +133,17 @@ check-clocks: check-flat-runs
 	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION)) \
 	    --top $(TOP) --lefs $(CHECKS_PARTITION_LEF) --platform $(PLATFORM_DIR) \
 	    --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/flat/arrivals_$(corner).txt) \
-	    --table $(CHECKS_DIR)/clocks.txt
+	    --table $(CHECKS_DIR)/clocks.txt --source "$(checks_source)" $(call checks_document,clock_arrival.rst)
+
+# Port figures come from every flat run
+check-budgets: check-flat-runs
+	$(PYTHON) scripts/check_budgets.py --config signoff/$(PARTITION).toml \
+	    --sdc $(foreach mode,$(CHECKS_MODES),$(mode)=constraints/$(PARTITION)_$(mode).sdc) \
+	    --ports $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/ports_$(mode)_$(corner).txt)) \
+	    --table $(CHECKS_DIR)/budgets.txt --source "$(checks_source)" $(call checks_document,partition_budgets.rst)
 
 # The partition alone, on its own constraints, for its share of the budget
-check-partition-clocks: check-parasitics
+check-partition-runs: check-parasitics
 	mkdir -p $(CHECKS_DIR)/partition
 	rm -f $(CHECKS_DIR)/partition/*
 	$(foreach corner,$(CHECKS_CORNERS),-env CHECK_CORNER=$(corner) CHECK_MODE=func \
@@ -132,11 +151,20 @@ check-partition-clocks: check-parasitics
 	    CHECK_SDC=constraints/$(PARTITION)_func.sdc CHECK_NETLISTS=$(call checks_netlist,$(PARTITION)) \
 	    CHECK_SPEFS="- $(call checks_spef,$(PARTITION),$(corner))" \
 	    CHECK_ARRIVALS=$(CHECKS_DIR)/partition/arrivals_$(corner).txt \
+	    $(if $(filter $(CHECKS_HOLD_CORNER),$(corner)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/partition/hold_paths_$(corner).txt) \
 	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/partition/func_$(corner).log 2>&1$(newline))
+
+check-partition-clocks: check-partition-runs
 	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(PARTITION)) --top $(PARTITION) \
 	    --platform $(PLATFORM_DIR) \
 	    --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/partition/arrivals_$(corner).txt) \
 	    --table $(CHECKS_DIR)/partition_clocks.txt
+
+# Hold paths come from the func runs at the hold corner
+check-hold: check-flat-runs check-partition-runs
+	$(PYTHON) scripts/check_hold.py --corner $(CHECKS_HOLD_CORNER) \
+	    --paths $(PARTITION)=$(CHECKS_DIR)/partition/hold_paths_$(CHECKS_HOLD_CORNER).txt $(TOP)=$(CHECKS_DIR)/flat/hold_paths_$(CHECKS_HOLD_CORNER).txt \
+	    --table $(CHECKS_DIR)/hold.txt
 
 # ============================================================================
 # Cells
