@@ -229,10 +229,12 @@ signoff: partition-signoff top-signoff
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Netlists and parasitics are the ones that sign-off extracted from the final
-# layouts; the top's views are written like the partition's, one corner a
-# session, from constraints without the port drivers.
-HANDOFF           := $(BUILD)/handoff
+# Netlists and parasitics come from the sign-off runs, which extract them from
+# the final layouts. The top's views are written like the partition's, one
+# corner a session, from constraints without the port drivers.
+HANDOFF           ?= $(BUILD)/handoff
+HANDOFF_WORK      ?= $(HANDOFF)_work
+HANDOFF_CORNERS   := SS TT FF
 SIGNOFF_OUT_LEVEL  = $(BUILD)/signoff/$(1)_full
 TOP_VIEWS         := $(BUILD)/$(TOP)/views
 
@@ -250,19 +252,67 @@ top-views: top-final
 	    --env PLATFORM_DIR -- \
 	    bash -c 'for view in LEF SS TT FF; do VIEW_CORNER=$$view $(PNR) flow/common/views.tcl || exit 1; done'
 
-handoff: signoff top-views
+# Sign-off outputs that the hand-off reads. A whole run starts here only when
+# its outputs are missing, and handoff.py refuses a run whose layout is not the
+# level's current final DEF. make signoff still runs both levels every time.
+signoff_outputs = $(addprefix $(call SIGNOFF_OUT_LEVEL,$(1))/,layout/final.def layout/final.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef))
+
+$(call signoff_outputs,$(PARTITION)) &:
+	$(MAKE) partition-signoff
+
+# The top's run reads the partition's, which must not start again with it
+$(call signoff_outputs,$(TOP)) &: | $(call signoff_outputs,$(PARTITION))
+	$(MAKE) top-signoff -o partition-signoff
+
+# Clock arrivals are measured again on the layouts that sign-off wrote
+$(HANDOFF_WORK)/clocks.txt: $(call signoff_outputs,$(PARTITION)) $(call signoff_outputs,$(TOP))
+	$(MAKE) check-clocks CHECKS_LAYOUT=signoff CHECKS_MODES=func CHECKS_DIR=$(HANDOFF_WORK)
+
+# Top stream with the partition cell left empty
+.PHONY: handoff-gds
+handoff-gds: top-final views
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/$(TOP)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BUILD)/$(PARTITION)/final.gds $(HANDOFF)/$(PARTITION).gds
-	$(foreach level,$(PARTITION) $(TOP),\
-	    cp $(call SIGNOFF_OUT_LEVEL,$(level))/layout/final.v $(HANDOFF)/$(level).v && \
-	    cp $(call SIGNOFF_OUT_LEVEL,$(level))/parasitics/SS.spef $(HANDOFF)/$(level).spef && \
-	    cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/ && ) true
-	$(foreach corner,SS TT FF,\
-	    cp $(PARTITION_DIR)/$(PARTITION)_$(corner).lib $(HANDOFF)/$(PARTITION)_$(shell echo $(corner) | tr A-Z a-z).lib && \
-	    cp $(TOP_VIEWS)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(shell echo $(corner) | tr A-Z a-z).lib && ) true
-	cp $(PARTITION_DIR)/$(PARTITION).lef $(TOP_VIEWS)/$(TOP).lef $(HANDOFF)/
-	cp $(BUILD)/checks/clocks.txt $(HANDOFF)/clock_arrival.txt
+	$(PYTHON) scripts/run_stage.py --stamp $(HANDOFF_WORK)/gds.stamp --log $(HANDOFF_WORK)/gds.log \
+	    --inputs $(BUILD)/$(TOP)/final.def $(TOP_GDS_LEFS) scripts/merge_gds.py \
+	    --outputs $(HANDOFF)/$(TOP).gds --env PLATFORM_DIR -- \
+	    $(KLAYOUT_PYTHON) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TOP_GDS_LEFS) --gds $(filter-out $(PARTITION_GDS),$(TOP_GDS_CELLS)) \
+	    --def $(BUILD)/$(TOP)/final.def --top $(TOP) --allow-empty 'fake.*|$(PARTITION)' -o $(HANDOFF)/$(TOP).gds
+
+handoff_view = --view $(1) $(2) "$(3)"
+handoff_level_views = \
+    $(call handoff_view,$(1).v,$(call SIGNOFF_OUT_LEVEL,$(1))/layout/final.v,sign-off run $(call SIGNOFF_OUT_LEVEL,$(1))) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(1)_$(corner).spef,$(call SIGNOFF_OUT_LEVEL,$(1))/parasitics/$(corner).spef,sign-off run $(call SIGNOFF_OUT_LEVEL,$(1)))) \
+    $(foreach mode,func shift,$(call handoff_view,$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,checkout))
+
+handoff: views gds top-gds top-views $(call signoff_outputs,$(PARTITION)) $(call signoff_outputs,$(TOP)) \
+         $(HANDOFF_WORK)/clocks.txt handoff-gds
+	$(PYTHON) scripts/handoff.py verify \
+	    $(foreach level,$(PARTITION) $(TOP),--layout $(level) $(BUILD)/$(level)/final.def $(call SIGNOFF_OUT_LEVEL,$(level))/layout/final.def) \
+	    --abstract $(PARTITION_DIR)/$(PARTITION).lef --obstructed M1 M2 M3 M4 M5 --free M6 M7 M8 M9
+	$(KLAYOUT_PYTHON) scripts/check_handoff_gds.py --referenced $(HANDOFF)/$(TOP).gds \
+	    --merged $(BUILD)/$(TOP)/final.gds --partition-gds $(BUILD)/$(PARTITION)/final.gds \
+	    --partition-lef $(PARTITION_DIR)/$(PARTITION).lef --def $(BUILD)/$(TOP)/final.def \
+	    --top $(TOP) --cell $(PARTITION) --instances $(foreach index,0 1 2 3 4 5 6 7,u_partition_$(index)) \
+	    --report $(HANDOFF)/gds_check.txt
+	$(PYTHON) scripts/partition_budgets.py $(SIGNOFF_$(PARTITION)) --design $(PARTITION) \
+	    -o $(HANDOFF)/$(PARTITION)_budgets.txt
+	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --design $(TOP) \
+	    $(call handoff_view,$(TOP).gds,$(HANDOFF)/$(TOP).gds,final stage$(comma) streamed with the partition cell empty (handoff-gds)) \
+	    $(call handoff_view,$(TOP)_merged.gds,$(BUILD)/$(TOP)/final.gds,final stage$(comma) streamed with the partition's layout (top-gds)) \
+	    $(call handoff_view,$(PARTITION).gds,$(BUILD)/$(PARTITION)/final.gds,final stage (gds)) \
+	    $(call handoff_view,gds_check.txt,$(HANDOFF)/gds_check.txt,scripts/check_handoff_gds.py on the three streams) \
+	    $(call handoff_view,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,final stage (top-views)) \
+	    $(call handoff_view,$(PARTITION).lef,$(PARTITION_DIR)/$(PARTITION).lef,final stage (views)) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
+	        $(call handoff_view,$(level)_$(corner).lib,$(if $(filter $(TOP),$(level)),$(TOP_VIEWS),$(PARTITION_DIR))/$(level)_$(corner).lib,final stage ($(if $(filter $(TOP),$(level)),top-views,views)$(comma) $(corner) alone)))) \
+	    $(foreach level,$(PARTITION) $(TOP),$(call handoff_level_views,$(level))) \
+	    $(call handoff_view,$(PARTITION)_budgets.txt,$(HANDOFF)/$(PARTITION)_budgets.txt,$(SIGNOFF_$(PARTITION)) (scripts/partition_budgets.py)) \
+	    $(call handoff_view,clock_arrival.txt,$(HANDOFF_WORK)/clocks.txt,check-clocks on both sign-off runs) \
+	    $(foreach level,$(PARTITION) $(TOP),--estimate $(level)_SS.lib --estimate $(level)_FF.lib) \
+	    --note "The kit has one set of extraction rules$(comma) so the SS$(comma) TT and FF parasitics of each level are one extraction." \
+	    --note "The SRAMs have typical timing only$(comma) so arcs through them in the SS and FF Liberty views are estimates."
 
 # ============================================================================
 # Housekeeping
