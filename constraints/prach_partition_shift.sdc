@@ -48,7 +48,10 @@ set_output_delay {*}$outside -max 500 $spine_outputs
 set_output_delay {*}$outside -min -80 $spine_outputs
 
 # Scan ports
-set_input_delay  {*}$outside -max 2500 $scan_inputs
+# The top's 2.0 ns scan budgets and the spine's scan_en and scan_in trees
+# reach the partitions up to 3.1 ns after their mean clock arrival at SS, so
+# the partition takes 3.5 ns of the 5.0 ns shift period at its scan ports.
+set_input_delay  {*}$outside -max 3500 $scan_inputs
 set_input_delay  {*}$outside -min -80  $scan_inputs
-set_output_delay {*}$outside -max 2500 $scan_outputs
+set_output_delay {*}$outside -max 3500 $scan_outputs
 set_output_delay {*}$outside -min -80  $scan_outputs

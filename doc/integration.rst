@@ -17,69 +17,204 @@ sample bus it passes through in exactly three cycles. Its ports and their
 behaviour are given in the interface specification, and its floorplan, clock
 and power plan in the specification.
 
-The die is 272.2 x 502.4 um (estimate until the outline is fixed at RTL
-freeze, then as in the LEF view). The clock, reset, ingress, pass_in, scan_en
-and scan_in pins lie on the north edge, and the report, pass_out and scan_out
-pins on the south edge. The pass_in and pass_out pins of bit ``i`` share one
-x position within the central spine, so the SoC can route the sample bus
-straight through. The block uses M1 to M7 for signals and M8 and M9 for its
-supply mesh, so the SoC routes nothing across it.
+The die is 311.202 x 581.040 um, fixed at RTL freeze from the partition
+outline of 135.594 x 135.540 um (the specification, section 5.3). The block
+uses M1 to M7 for signals and M8 and M9 for its supply mesh, so the SoC
+routes nothing across it. The partition routes on M1 to M5.
 
 2. Views
 ========
 
-``make handoff`` builds every view from a clean checkout. The views are
-listed in the following table, with their paths under ``build/handoff/``.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``. The layouts, abstracts and timing models come from the
+final stage of each level, and the netlists and parasitics from the whole
+sign-off runs ``build/signoff/prach_partition_full`` and
+``build/signoff/dunefield_prach_full``. A sign-off run is started only where
+its outputs are missing, so ``make signoff`` must be run again after a layout
+changes. The hand-off stops if a run's layout differs from the level's
+current ``final.def`` in die area, component count or content, or if a
+signal pin of ``prach_partition.lef`` lies off the west edge, or if its
+obstructions leave out any of M1 to M5 or reach M6 and above. The views are
+listed in the following table.
 
-=============================== ====================================== ====================
-View                            File                                   Notes
-=============================== ====================================== ====================
-Layout, whole block             dunefield_prach.gds                    partition cell
-                                                                       placed eight times
-Layout, partition               prach_partition.gds
-Abstract                        dunefield_prach.lef                    supply pins on M9
-Abstract, partition             prach_partition.lef                    supply pins on M5
-Timing model                    dunefield_prach_ss.lib,                SS, TT and FF
-                                dunefield_prach_tt.lib,
-                                dunefield_prach_ff.lib
-Timing model, partition         prach_partition_ss.lib,                SS, TT and FF
-                                prach_partition_tt.lib,
-                                prach_partition_ff.lib
-Netlist                         dunefield_prach.v, prach_partition.v   with scan
-Parasitics                      dunefield_prach.spef,                  one RC set
-                                prach_partition.spef
-Constraints                     dunefield_prach_func.sdc,              func and shift
-                                dunefield_prach_shift.sdc
-Clock arrival by sink class     clock_arrival.txt                      SS and FF
-=============================== ====================================== ====================
+===================================== ================================================
+File                                  Content
+===================================== ================================================
+``dunefield_prach.gds``               Layout of the block, with the partition cell
+                                      ``prach_partition`` placed eight times and empty
+``prach_partition.gds``               Layout of the partition, to be merged into
+                                      ``dunefield_prach.gds``
+``dunefield_prach_merged.gds``        Layout of the block with the partition's layout
+                                      merged in
+``gds_check.txt``                     Cell tree and partition placements of both block
+                                      streams
+``dunefield_prach.lef``               Abstract of the block, obstructions on M1 to M9
+``prach_partition.lef``               Abstract of the partition, every signal pin on
+                                      the west edge, obstructions on M1 to M5
+``dunefield_prach_{SS,TT,FF}.lib``    Timing model of the block at each corner
+``prach_partition_{SS,TT,FF}.lib``    Timing model of the partition at each corner
+``dunefield_prach.v``                 Netlist of the block, with scan, partitions as
+                                      instances of ``prach_partition``
+``prach_partition.v``                 Netlist of the partition, with scan
+``dunefield_prach_{SS,TT,FF}.spef``   Parasitics of the block's own wires
+``prach_partition_{SS,TT,FF}.spef``   Parasitics of the partition
+``dunefield_prach_{func,shift}.sdc``  Constraints of the block in each mode
+``prach_partition_{func,shift}.sdc``  Constraints of the partition in each mode
+``prach_partition_budgets.txt``       Port budgets of the partition (section 6)
+``clock_arrival.txt``                 Clock arrival by sink class for each partition
+                                      and the spine, at SS and FF
+``MANIFEST.txt``                      Source, commit and SHA-256 of every file above
+===================================== ================================================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-The kit has one set of extraction rules, so there is one SPEF for each level.
 Each Liberty view is written in a session with only its own corner loaded,
-and from constraints without a driving cell on the clock port, so that the
-SoC's own clock driver is counted once. The SRAMs have only a typical timing
-view and are derated by 10% at SS and FF, so figures in the SS and FF views
-that pass through an SRAM are estimates. The block's ports are timed against
-the budgets of the specification, section 8.
+from constraints without the port driving cells, so that the SoC's own
+drivers are counted once. The SRAMs have only a typical timing view, which
+the constraints derate by 10% at every corner, so arcs through an SRAM in the
+SS and FF views are estimates. Each of those four files opens with a comment
+that says so, and the manifest marks them. The kit has one set of extraction
+rules, so the SS, TT and FF parasitics of each level are one extraction,
+written three times. The block's ports are timed against the budgets of the
+specification, section 8.
 
-3. Clock
+``scripts/check_handoff_gds.py`` reads both block streams and stops the
+hand-off on any mismatch. In each stream the only top cell must be
+``dunefield_prach``, and it must contain ``prach_partition``. The partition
+cell must be empty in ``dunefield_prach.gds``, and in
+``dunefield_prach_merged.gds`` it must equal ``prach_partition.gds`` cell by
+cell and layer by layer in geometry. The partition must be placed exactly
+eight times, at the positions and orientations of the components
+u_partition_0 to u_partition_7 of the block's DEF (section 3).
+
+3. Placement and pins
+=====================
+
+The eight partitions stand in two columns of four on either side of a 40 um
+spine. The west column is mirrored about the north-south axis (FN, MY in
+GDS terms), so that the ports of every partition face the spine. Their
+placements are given in the following table, as the lower left corner of
+the placed outline in DEF terms.
+
+============== ========== ========== =========== =====================
+Instance       x (um)     y (um)     Orientation Scan chains
+============== ========== ========== =========== =====================
+u_partition_0  0.000      440.928    FN          4 to 7
+u_partition_1  0.000      295.392    FN          8 to 11
+u_partition_2  0.000      149.856    FN          12 to 15
+u_partition_3  0.000      4.320      FN          16 to 19
+u_partition_4  175.608    440.928    N           20 to 23
+u_partition_5  175.608    295.392    N           24 to 27
+u_partition_6  175.608    149.856    N           28 to 31
+u_partition_7  175.608    4.320      N           32 to 35
+============== ========== ========== =========== =====================
+
+Every signal pin of the block lies within the spine, between x = 135.66 and
+175.51 um. The pins are listed in the following table by edge, from west to
+east where a group is interleaved with others.
+
+============== ===== ===== ===== ===================== ====================
+Pins           Edge  Layer Count x (um)                Order
+============== ===== ===== ===== ===================== ====================
+pass_in        north M5    528   135.660 to 175.500    bit i at 135.660 +
+                                                       0.048 i
+scan_in        north M7    36    135.696 to 175.504    spread over the edge
+ingress_data   north M7    64    146.448 to 157.712
+ingress_valid  north M7    1     152.592
+ingress_ready  north M7    1     152.720
+scan_en        north M7    1     155.280
+core_clk       north M7    1     155.600
+core_rst_n     north M7    1     155.792
+pass_out       south M5    528   135.660 to 175.500    bit i at 135.660 +
+                                                       0.048 i
+scan_out       south M7    36    135.696 to 175.504    spread over the edge
+report_data    south M7    32    147.984 to 160.784
+report_ready   south M7    1     160.144
+report_valid   south M7    1     160.656
+============== ===== ===== ===== ===================== ====================
+
+The pass_in and pass_out pins of bit ``i`` share one x position, so the SoC
+can route the sample bus straight through the block on M5, bit 0 at the
+west end. The LEF abstract gives the exact pin shapes.
+
+In the partition's master orientation every signal pin lies on the west
+edge on M4, with the clock pin at the middle of the edge, and the supply
+pins are the partition's M5 straps, which run north to south over the whole
+outline.
+
+4. Supply
+=========
+
+The block has one supply, VDD and VSS, at 0.70 V typical. Its supply pins
+are the M8 and M9 straps of the mesh, 1.6 um wide, each rail every 8 um with
+VDD and VSS alternating, M8 east to west and M9 north to south over the
+whole die. The SoC feeds them from its bump array on M9. M7, M6 and M5
+straps carry the mesh down to the spine's cell rails and, over each
+partition, to the partition's M5 strap pins (the specification, section
+9.4). Static IR drop is limited to 2% per rail, of which 0.6% is taken
+inside the partitions and 1.4% from the bumps to the partition pins. The
+block's supply design rests on the assumption on the SoC's bump array given
+in the following table, which the specification, section 9.3, derives.
+
+============================ ================================================
+Item                         Assumption
+============================ ================================================
+Supply nets                  VDD and VSS, judged at TT (0.70 V)
+Bump pad                     16 um square, landing on M9
+Pitch per rail               40 um, on a square grid
+Other rail                   at the centres of the grid's squares, 28.3 um
+                             from its neighbours
+Alignment                    VDD bump centres at (20 + 40 i, 20 + 40 j) um
+                             from the die's south-west corner, VSS at
+                             (40 + 40 i, 40 + 40 j) um
+Bumps                        112 VDD and 98 VSS, wherever a whole pad fits
+Current per bump             3.4 mA on average, 6.6 mA over the SRAM bands
+                             (estimate)
+Feed points for sign-off     three points along each M9 strap of the bump's
+                             rail under its pad
+============================ ================================================
+
+The sign-off configuration of the block lists the feed points, which
+``scripts/bump_sources.py`` generates from this table (``make
+bump-sources``, checked by ``make check-bump-sources``). The static drop
+measured on this array is given in the targets table of the README. Any
+other array, a coarser one in particular, must be checked with the block's
+IR analysis before it is agreed.
+
+Memory power in the drop analysis is the specification's figure of 1.5 mW for
+each 256x32 memory and 2.5 mW for each 128x64 register file. The kit's memory
+views carry placeholder power of their own (3.0 and 6.1 mW an instance at
+1.125 GHz), so sign-off reads copies of them without it, which
+``scripts/memory_views.py`` writes at build time. An SoC analysis that uses
+the kit's views unchanged will count the memories about three times over.
+
+5. Clock
 ========
 
 core_clk enters on the north edge in the spine. It is the only clock, and
 nothing in the block is asynchronous. The insertion delay from the pin to
-any flop or SRAM clock pin is budgeted at 480 ps at SS, against a limit of
-595 ps, and the skew across the whole domain at 80 ps, against 100 ps. The
-Liberty views give the measured latency at each corner.
+any flop or SRAM clock pin is limited to 595 ps at every corner, and the skew
+across the whole domain to 100 ps. The Liberty views give the measured
+latency at each corner.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The SoC must therefore deliver core_clk to the
 block's pin earlier than to its own registers that exchange data with the
-block, by the block's latency to its port registers (about 480 ps at SS,
-budget), so that both sides work on the same edge. The clock arrival table
-gives the arrivals by sink class for each of the eight partitions and for
-the spine.
+block, by the block's latency to its port registers (415 to 435 ps at SS and
+254 to 273 ps at FF), so that both sides work on the same edge.
 
-4. Reset
+Inside the block the clock reaches each partition's clock pin through the
+trunk and H-tree of the spine. The arrival there is not measured on its own.
+The difference between a partition's port-register arrivals in the flat
+timing and in the partition's own timing puts it at about 231 ps at SS and
+154 ps at FF for u_partition_0, 1, 4 and 5, and about 242 ps at SS and 163 ps
+at FF for u_partition_2, 3, 6 and 7. A partition placed in another top
+needs the same arrival at its pin, within the 80 ps skew budget of its port
+budgets (section 9), and adds 189 to 209 ps at SS (118 to 133 ps at FF) to
+its sinks.
+
+.. include:: clock_arrival.rst
+
+6. Reset
 ========
 
 core_rst_n is active low and synchronous to core_clk. It must be driven from
@@ -103,85 +238,12 @@ section 7).
 * The pass-through is not reset. pass_out carries pass_in three cycles late
   through a reset.
 
-5. Power and bumps
-==================
-
-The block draws about 206 mW at TT (estimate), 136 mW of it in the 80 SRAMs,
-or about 294 mA on each rail at 0.70 V. The sign-off power check of run R08
-reads 227 mW on the bench's workload, with the SRAMs at the same 136 mW. The SRAM rows put 2.9 W/mm2 on bands
-along the east and west edges of the die. Static IR drop is limited to 2% per
-rail, of which 0.6% is taken inside the partitions and 1.4% from the bumps to
-the partition pins. The block's supply design rests on the assumption on the
-SoC's bump array given in the following table, which the specification,
-section 9.3, derives.
-
-============================ ================================================
-Item                         Assumption
-============================ ================================================
-Supply nets                  VDD and VSS, judged at TT (0.70 V)
-Bump pad                     16 um square, landing on M9
-Pitch per rail               40 um, on a square grid
-Other rail                   at the centres of the grid's squares, 28.3 um
-                             from its neighbours
-Alignment                    VDD bump centres at (20 + 40 i, 20 + 40 j) um
-                             from the die's south-west corner, VSS at
-                             (40 + 40 i, 40 + 40 j) um
-Bumps per rail               about 85
-Current per bump             3.4 mA on average, 6.6 mA over the SRAM bands
-                             (estimate)
-Feed points for sign-off     three points along each M9 strap of the bump's
-                             rail under its pad
-M9 straps                    1.6 um wide, north to south, each rail every 8 um,
-                             VDD and VSS alternating
-M8 straps                    1.6 um wide, east to west, each rail every 8 um,
-                             VDD and VSS alternating
-Drop to the partition pins   3.2 mV (estimate) against 9.8 mV; sign-off
-                             of run R08 reads 7.5 mV (VDD) and 4.8 mV (VSS)
-                             at the partitions and 7.0 mV (VSS) in the spine
-============================ ================================================
-
-The sign-off drop on this array leaves about 2.3 mV of the share, so any
-other array, a coarser one in particular, must be checked with the block's
-IR analysis before it is agreed.
-
-Memory power in the drop analysis is the specification's figure of 1.5 mW for
-each 256x32 memory and 2.5 mW for each 128x64 register file. The kit's memory
-views carry placeholder power of their own (3.0 and 6.1 mW an instance at
-1.125 GHz), so sign-off reads copies of them without it, which
-``scripts/memory_views.py`` writes at build time. An SoC analysis that uses
-the kit's views unchanged will count the memories about three times over.
-
-6. Partition port budgets
-=========================
-
-The partition's port budgets are one set, valid in all eight placed
-contexts, and count from the mean clock arrival at the partition's port
-registers. Its inputs take a negative minimum delay, and its outputs a
-minimum delay, that cover the spine-to-partition skew of the south pair, so
-that hold repair on those paths lands inside the partitions. They matter to
-the SoC only if the partition is reused elsewhere. The budgets are listed in
-the following table by port group.
-
-========================================== ===== ========================================
-Ports                                      Dir   Budget                                  
-========================================== ===== ========================================
-core_rst_n                                 in    see constraints/prach_partition_func.sdc
-sample_valid, sample_antenna, sample_bin   in    see constraints/prach_partition_func.sdc
-sample_data                                in    see constraints/prach_partition_func.sdc
-config_root, occasion_start, occasion_end  in    see constraints/prach_partition_func.sdc
-candidate_valid, candidate_bin             in    see constraints/prach_partition_func.sdc
-profile_free                               out   see constraints/prach_partition_func.sdc
-power_valid, power_data                    out   see constraints/prach_partition_func.sdc
-eigen_valid, eigen_data                    out   see constraints/prach_partition_func.sdc
-scan_en, scan_in                           in    see constraints/prach_partition_shift.sdc
-scan_out                                   out   see constraints/prach_partition_shift.sdc
-========================================== ===== ========================================
-
 7. Scan
 =======
 
-Scan is full and muxed, with 36 chains that shift at up to 200 MHz. The scan
-ports are listed in the following table.
+Scan is full and muxed, with 36 chains that shift at up to 200 MHz (the
+shift mode, core_clk at 5.0 ns). The scan ports are listed in the following
+table.
 
 ========== ===== ===== ======= ==============================================
 Port       Dir   Width Edge    Function
@@ -192,14 +254,95 @@ scan_out   out   36    south   chain outputs
 ========== ===== ===== ======= ==============================================
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
-``u_partition_p``, and no chain crosses a partition boundary. In shift mode
-the scan ports have budgets of 2.0 ns at 5.0 ns. In func mode they keep the
-400 ps budgets, but scan_in and scan_out are given a second cycle for setup,
-because scan_en is low and no scan data is captured at speed. Both
+``u_partition_p``, and no chain crosses a partition boundary. A partition's
+chain holds 1,570 flops and a spine chain 1,785. The scan flops have only an
+inverting output, so each chain inverts its data once for every flop in it.
+In shift mode the scan ports of the block have budgets of 2.0 ns at 5.0 ns.
+The port registers are in the chains, so ingress_ready, report_valid,
+report_data and pass_out change with the chains' contents while scan_en is
+high, and the SoC must ignore them then.
+
+In func mode scan_en must be held low. The scan ports keep the 400 ps
+budgets, but scan_in and scan_out are given a second cycle for setup,
+because with scan_en low no scan data is captured at speed. Both
 testbenches change scan_in at every clock edge in every func run, so that a
 netlist which captured it would fail the run. The SoC must therefore read
-scan_out only while shifting. The scan flops have only an
-inverting output, so each chain inverts its data once for every flop in it.
-A partition's chain holds 1,570 flops and a spine chain 1,785. The port registers are in the chains, so ingress_ready,
-report_valid, report_data and pass_out change with the chains' contents
-while scan_en is high, and the SoC must ignore them then.
+scan_out only while shifting.
+
+8. Power
+========
+
+The block draws about 206 mW at TT by the specification's estimate, 136 mW of
+it in the 80 SRAMs, or about 294 mA on each rail at 0.70 V. The sign-off
+power check reads the figures given in the following table on the top
+testbench's sustained workload. Both rest on the specification's SRAM figures
+and are estimates.
+
+======================== ============== ====================================
+Item                     Power at TT    Source
+======================== ============== ====================================
+One partition            24.99 mW       partition sign-off, run R08
+Whole block              226.9 mW       top sign-off, run R08, each partition
+                                        at its own run's figure
+SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
+======================== ============== ====================================
+
+The SRAM rows put 2.9 W/mm2 on bands along the east and west edges of the
+die. Leakage at SS is about seven times that at TT and is still small.
+
+9. Partition port budgets
+=========================
+
+The partition's port budgets are one set, valid in all eight placed
+contexts, and count from the mean clock arrival at the partition's
+registers. Its inputs and outputs take a negative minimum delay of -80 ps,
+the largest spine-to-partition clock offset, so that hold repair on those
+paths lands inside the partitions. In shift mode the scan ports take 3.5 ns
+of the 5.0 ns period, because the spine's scan_en and scan_in trees add up
+to 1.1 ns at SS to the block's own scan budgets of 2.0 ns. They matter to the SoC only if the
+partition is reused elsewhere. The budgets are listed in the following table
+by port group. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5
+fF, and ``prach_partition_budgets.txt`` in the hand-off gives the same set.
+
+=========================================== ===== ======= ============ ============
+Ports                                       Dir   Mode    Minimum      Maximum
+=========================================== ===== ======= ============ ============
+core_rst_n, sample_*, config_root,          in    func,   -80 ps       500 ps
+occasion_start, occasion_end,                     shift
+candidate_valid, candidate_bin
+profile_free, power_valid, power_data,      out   func,   -80 ps       500 ps
+eigen_valid, eigen_data                           shift
+scan_en, scan_in                            in    shift   -80 ps       3.5 ns
+scan_out                                    out   shift   -80 ps       3.5 ns
+=========================================== ===== ======= ============ ============
+
+.. include:: partition_budgets.rst
+
+10. What was not checked
+========================
+
+The items in the following table were not checked, or were checked only in
+part, and rest on the stated assumption.
+
+================================ =============================================
+Item                             Extent
+================================ =============================================
+DRC                              on the sign-off command's sampled windows only
+                                 (40 of 196 in the partition, 378 of 1,888 in
+                                 the block); the rest of each die was not run
+                                 through the deck
+SRAM timing                      typical views only, derated at SS and FF, so
+                                 every path through an SRAM is an estimate
+SRAM layout and LVS              the kit's SRAMs have no layout; they are
+                                 black boxes at their LEF pins in the GDS and
+                                 in the connectivity check, which traces metal
+                                 to pins and extracts no devices
+Power and IR drop                at TT on the bench workload, with the SRAMs at
+                                 the specification's figures (estimates), on
+                                 the assumed bump array of section 4
+Electromigration                 not checked; the kit gives no current limits
+Crosstalk                        not analysed
+Scan                             chains shifted in simulation through every
+                                 chain; no test patterns were generated and no
+                                 fault coverage was measured
+================================ =============================================

@@ -28,12 +28,14 @@ sdc  = ["constraints/prach_partition_shift.sdc"]
 # One set for all eight placed contexts. The spine's registers may lead or
 # trail the partition's mean arrival by the 80 ps skew budget, so every port
 # takes -80 ps as its minimum delay and hold repair lands inside the partition.
+# In shift the spine's scan trees take up to 1.1 ns beyond the top's 2.0 ns
+# scan budgets, so the scan ports take 3.5 ns.
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [-0.080, 2.5]
-output_ns = [-0.080, 2.5]
+input_ns  = [-0.080, 3.5]
+output_ns = [-0.080, 3.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
