@@ -57,7 +57,7 @@ The two top bits of an ingress word give its kind, as the following table
 shows. Fields not listed are ignored.
 
 ======= ============== ========================================================
-[63:62] Kind          Fields
+[63:62] Kind           Fields
 ======= ============== ========================================================
 01      sample         antenna [61:56], bin [55:48], re [31:16], im [15:0]
 10      configuration  root u [61:54], zone width [53:46], threshold factor

@@ -31,6 +31,9 @@ R08    prach_partition  sign-off     +3.6       0        +3.3      0         0  
 R08    dunefield_prach  final        +29.3      0        +6.1      0         0     5,056
 R08    dunefield_prach  sign-off     +18.8      0        +6.1      0         0     5,056
 R08    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
+R10    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R10    dunefield_prach  sign-off     +18.8      0        +6.1      0         0     5,056
+R10    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -59,6 +62,9 @@ the windows that the deck ran.
   vias, and the sign-off runs of both levels and the own checks after them.
 - ``r09_partition_mutants.rst``: the partition testbench against the six
   mutant survivors, with output hold checks between beats.
+- ``r10_release.rst``: the closure and release 1.0 run of both levels at one
+  commit from a clean clone, with the own checks, the hold and cell classes
+  and the hand-off.
 
 3. RTL freeze
 =============
