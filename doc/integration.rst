@@ -203,14 +203,19 @@ block, by the block's latency to its port registers (415 to 435 ps at SS and
 254 to 273 ps at FF), so that both sides work on the same edge.
 
 Inside the block the clock reaches each partition's clock pin through the
-trunk and H-tree of the spine. The arrival there is not measured on its own.
-The difference between a partition's port-register arrivals in the flat
-timing and in the partition's own timing puts it at about 231 ps at SS and
-154 ps at FF for u_partition_0, 1, 4 and 5, and about 242 ps at SS and 163 ps
-at FF for u_partition_2, 3, 6 and 7. A partition placed in another top
-needs the same arrival at its pin, within the 80 ps skew budget of its port
+trunk and H-tree of the spine. Its arrival is measured in the flat timing of
+the block (``make check-clocks``) at the first cell pin on the partition's
+core_clk net inside each instance, the input of the partition's clock root
+buffer. The spine's net that feeds the pin is annotated from the block's
+parasitics, and the short net from the pin to the buffer from the
+partition's parasitics, read under each instance. The check fails if an
+instance, its parasitics or its arrival is missing, or if the pin differs
+from the one that the netlist gives. The first of the following tables lists
+the arrivals, which are later for the two southern rows (u_partition_2, 3, 6
+and 7) than for the northern ones. A partition placed in another top needs
+the same arrival at its pin, within the 80 ps skew budget of its port
 budgets (section 9), and adds 189 to 209 ps at SS (118 to 133 ps at FF) to
-its sinks.
+its sinks in its own timing.
 
 .. include:: clock_arrival.rst
 

@@ -154,3 +154,45 @@ if {[info exists ::env(CHECK_ARRIVALS)]} {
     close $handle
     puts "FLAT arrivals $corner $sinks clock pins"
 }
+
+# ----------------------------------------------------------------------------
+# Partition clock entry
+# ----------------------------------------------------------------------------
+# The first cell pins inside each instance on its core_clk net. The top's
+# SPEF covers the net up to the partition's pin and the partition's SPEF,
+# read with -path, the piece inside, so both count in the arrival. The SPEF
+# of each instance is written along to show which one covered it.
+if {[info exists ::env(CHECK_ENTRIES)]} {
+    unset_timing_derate
+    set spefs {}
+    foreach {instance spef} $::env(CHECK_SPEFS) {
+        dict set spefs $instance $spef
+    }
+    set handle [open $::env(CHECK_ENTRIES) w]
+    set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name==prach_partition" *] {get_full_name $cell}]]
+    foreach instance $instances {
+        set spef [expr {[dict exists $spefs $instance] ? [dict get $spefs $instance] : "none"}]
+        set outer [get_nets -quiet -of_objects [get_pins -quiet $instance/core_clk]]
+        set outer [expr {$outer eq "" ? "none" : [get_full_name [lindex $outer 0]]}]
+        set firsts {}
+        set inside [get_nets -quiet $instance/core_clk]
+        if {$inside ne ""} {
+            foreach pin [get_pins -quiet -of_objects $inside] {
+                if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                    lappend firsts $pin
+                }
+            }
+        }
+        if {![llength $firsts]} {
+            puts $handle "entry $instance $outer $spef none none none"
+        }
+        foreach pin $firsts {
+            set arrival [get_property $pin arrival_max_rise]
+            set master [get_property [get_property $pin instance] ref_name]
+            puts $handle "entry $instance $outer $spef [get_full_name $pin] $master [expr {$arrival eq "" ? "none" : $arrival}]"
+        }
+    }
+    puts $handle "end [llength $instances]"
+    close $handle
+    puts "FLAT entries $corner [llength $instances] instances"
+}

@@ -113,7 +113,7 @@ define checks_flat_run
 	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION))" \
 	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(2)) $(call checks_partitions,$(2))" \
 	    CHECK_PORTS=$(CHECKS_DIR)/flat/ports_$(1)_$(2).txt \
-	    $(if $(filter func,$(1)),CHECK_ARRIVALS=$(CHECKS_DIR)/flat/arrivals_$(2).txt) \
+	    $(if $(filter func,$(1)),CHECK_ARRIVALS=$(CHECKS_DIR)/flat/arrivals_$(2).txt CHECK_ENTRIES=$(CHECKS_DIR)/flat/entries_$(2).txt) \
 	    $(if $(filter func:$(CHECKS_HOLD_CORNER),$(1):$(2)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/flat/hold_paths_$(2).txt) \
 	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/flat/$(1)_$(2).log 2>&1
 
@@ -128,11 +128,13 @@ check-flat: check-flat-runs
 	$(PYTHON) scripts/check_flat.py --source "$(checks_source)" --table $(CHECKS_DIR)/flat.txt \
 	    --logs $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
 
-# Arrivals come from the flat runs in func
+# Arrivals at the sinks and at each partition's clock entry come from the
+# flat runs in func
 check-clocks: check-flat-runs
 	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION)) \
 	    --top $(TOP) --lefs $(CHECKS_PARTITION_LEF) --platform $(PLATFORM_DIR) \
 	    --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/flat/arrivals_$(corner).txt) \
+	    --entries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/flat/entries_$(corner).txt) \
 	    --table $(CHECKS_DIR)/clocks.txt --source "$(checks_source)" $(call checks_document,clock_arrival.rst)
 
 # Port figures come from every flat run

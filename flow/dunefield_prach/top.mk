@@ -35,10 +35,14 @@ top-gds: top-final gds
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
+# The supply mesh is left out, and the memories are drawn into each
+# partition from the partition's own DEF, because its abstract has none.
 .PHONY: top-picture
 top-picture: top-final
-	env DESIGN=$(TOP) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$(TOP_BUILD)/final.png \
-	    $(PICTURE) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/$(TOP)/picture.py --platform $(PLATFORM_DIR) --def $(TOP_BUILD)/final.def \
+	    --partition $(PARTITION) --partition-lef $(PARTITION_DIR)/$(PARTITION).lef \
+	    --partition-def $(BUILD)/$(PARTITION)/final.def \
+	    -o $(TOP_BUILD)/final.png --centre $(TOP_BUILD)/final_centre.png > $(TOP_BUILD)/logs/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Sign-off

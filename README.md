@@ -15,7 +15,10 @@ bus through exactly three register stages.
 The routed block of release 1.0 (run R10): eight partitions in two columns,
 the west column mirrored, around a 40 um spine on a 311.2 x 581.0 um die.
 Each partition holds eight profile memories and two covariance memories on
-its far side, with every port facing the spine.
+its far side, with every port facing the spine. The picture leaves out the
+supply mesh and draws each partition's memories from the partition's own
+layout. In the spine, registers are white, other logic cells grey and signal
+wires coloured by layer.
 
 **Release 1.0, not signed off.** Release 1.0 is commit 3415a1d, built and
 judged from a clean clone with an empty build folder in run R10. The whole
@@ -114,6 +117,6 @@ should be a link to a scratch folder.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 place-and-route, simulation and equivalence tools described in
-`tools/README.rst`, Verilator, OpenROAD (pictures), KLayout (GDS), the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and Python 3.11 with
-pytest.
+`tools/README.rst`, Verilator, OpenROAD (the partition's picture), KLayout
+(GDS and the top's picture), the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`, and Python 3.11 with pytest.
