@@ -65,6 +65,8 @@ the windows that the deck ran.
 - ``r10_release.rst``: the closure and release 1.0 run of both levels at one
   commit from a clean clone, with the own checks, the hold and cell classes
   and the hand-off.
+- ``r11_partition_mutant_proofs.rst``: the partition's mutants with a longer
+  time-out for the sign-off's proof, which the proof did not take.
 
 3. RTL freeze
 =============

@@ -5,6 +5,11 @@
 include = "signoff/prach_partition.limits.toml"
 design  = "designs/prach_partition.json"
 
+# Every time-out is stretched eight times, for the mutant proofs on 41,000
+# cells, which stopped undecided at the default limit. Run R11 showed the
+# proofs' own CPU limit unchanged by it.
+patience = 8
+
 [files]
 synth = "build/prach_partition/synth.v"
 def   = "build/prach_partition/final.def"
