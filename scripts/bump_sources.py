@@ -66,19 +66,25 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--points", type=int, default=3, help="feed points on each strap")
     parser.add_argument("--point-step", type=float, default=5.0, help="distance between feed points, um")
-    parser.add_argument("--config", required=True, help="sign-off configuration that holds the section")
+    parser.add_argument("--config", nargs="+", required=True, help="sign-off configurations that hold the section")
     parser.add_argument("--write", action="store_true", help="replace the section in place")
     args = parser.parse_args()
 
-    config = Path(args.config)
+    generated = section(args)
+    total = sum(line.count('["') for line in generated)
+    failed = 0
+    for name in args.config:
+        failed |= check(Path(name), generated, total, args.write)
+    return failed
+
+
+def check(config, generated, total, write):
     text = config.read_text().splitlines()
     if text.count(BEGIN) != 1 or text.count(END) != 1:
         sys.exit(f"bump_sources: {config} must hold one '{BEGIN}' and one '{END}' line")
     start, stop = text.index(BEGIN), text.index(END)
-    generated = section(args)
-    total = sum(line.count('["') for line in generated)
 
-    if args.write:
+    if write:
         config.write_text("\n".join(text[:start] + generated + text[stop + 1:]) + "\n")
         print(f"bump_sources: wrote {total} feed points into {config}")
         return 0

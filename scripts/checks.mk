@@ -40,7 +40,7 @@ CHECKS_RUN    ?= R08
 CHECKS_DOCS   ?= $(if $(and $(call checks_signed,$(PARTITION)),$(call checks_signed,$(TOP))),doc)
 checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_RUN)")
 
-.PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
+.PHONY: checks checks-levels check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
         check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
         check-partition-clocks check-hold check-cells
 
@@ -49,8 +49,20 @@ define newline
 
 endef
 
-# Run with make -k, so that one failure does not hide the other verdicts
-checks: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
+# Run with make -k, so that one failure does not hide the other verdicts.
+# checks judges release 1.0's top and then the noise-floor ECO's, whose
+# sign-off layouts give the tables in doc/.
+CHECKS_DESIGN ?= design.json
+CHECKS_ECO    ?= $(BUILD)/checks_eco
+
+checks:
+	status=0; \
+	$(MAKE) -k checks-levels CHECKS_DOCS= || status=1; \
+	$(MAKE) -k checks-levels CHECKS_LAYOUT_$(TOP)=signoff CHECKS_SIGNOFF_$(TOP)=$(BUILD)/signoff/$(TOP)_eco_full \
+	    CHECKS_DIR=$(CHECKS_ECO) CHECKS_DESIGN=$(BUILD)/eco/design.json || status=1; \
+	exit $$status
+
+checks-levels: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
         check-partition-clocks check-hold check-cells
 
 # ============================================================================
@@ -58,7 +70,7 @@ checks: check-four-state check-passthrough check-scan check-flat check-clocks ch
 # ============================================================================
 check-four-state:
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON) scripts/check_four_state.py --design design.json \
+	$(PYTHON) scripts/check_four_state.py --design $(CHECKS_DESIGN) \
 	    --models sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv \
 	    --bench tb/four_state_tb.sv --log $(CHECKS_DIR)/four_state.log --table $(CHECKS_DIR)/four_state.txt \
 	    -- $(FOUR_STATE_SIM)

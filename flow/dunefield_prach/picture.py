@@ -6,6 +6,7 @@
 import argparse
 import math
 import os
+import re
 import struct
 import sys
 import tempfile
@@ -36,6 +37,16 @@ DIE         = "#6a7078"
 
 PHYSICAL_CELLS = ("DECAP", "FILLER", "TAPCELL", "TIEHI", "TIELO")
 REGISTER_CELLS = ("DFF", "SDF", "ICG")
+
+# Highlight picture: the start layout in grey, listed cells and nets bright
+FAINT_LOGIC     = ("#7c8288", 0.45, 1.5)
+FAINT_REGISTERS = ("#c8c8c8", 0.45, 1.5)
+FAINT_WIRES     = ("#56606a", 0.5, 2.5)
+MARKED_NETS     = "#ffd23f"
+MARKED_CELLS    = "#ff2d2d"
+MARKER_PIXELS   = 6
+PANEL_GAP       = 12
+DIVIDER         = "#3a4148"
 
 
 def macro_sizes(paths):
@@ -74,6 +85,22 @@ def def_options(lefs, routing):
     options = db.LoadLayoutOptions()
     options.lefdef_config = config
     return options
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_list(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                names.append(words[0])
+    if not names:
+        sys.exit(f"picture: no name listed in {path}")
+    return names
 
 
 def rgb(colour):
@@ -131,9 +158,22 @@ def main():
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--width", type=int, default=960)
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("-o", "--output")
     parser.add_argument("--centre", help="picture of the spine's centre")
+    parser.add_argument("--highlight", help="cells to mark, one a line, names as in the DEF")
+    parser.add_argument("--highlight-nets", help="nets to mark, one a line")
+    parser.add_argument("--highlight-output", help="picture of the spine around the marked cells")
+    parser.add_argument("--highlight-width", type=int, default=900)
+    parser.add_argument("--highlight-panels", type=int, default=2)
     args = parser.parse_args()
+    if not args.output and not args.highlight_output:
+        parser.error("-o or --highlight-output is needed")
+    if bool(args.highlight) != bool(args.highlight_output):
+        parser.error("--highlight and --highlight-output go together")
+    if args.highlight_nets and not args.highlight:
+        parser.error("--highlight-nets needs --highlight")
+    if args.highlight_panels < 1:
+        parser.error("--highlight-panels must be at least 1")
 
     # The reader takes a relative LEF path from the DEF's folder
     lef_dir = os.path.abspath(f"{args.platform}/lef")
@@ -149,20 +189,53 @@ def main():
     # off the picture. The reader places the vias of special nets even when
     # told to skip their wires, so the SPECIALNETS section is cut from a copy
     # of the DEF before it is read, which takes the supply mesh off whole.
-    with tempfile.NamedTemporaryFile("w", suffix=".def", dir=os.path.dirname(os.path.abspath(args.output)),
-                                     delete=False) as copy:
+    # The names of components and the use of nets are kept from the same
+    # pass for the highlight picture.
+    marked_names = read_list(args.highlight) if args.highlight else []
+    marked_nets = read_list(args.highlight_nets) if args.highlight_nets else []
+    scratch = os.path.dirname(os.path.abspath(args.output or args.highlight_output))
+    components = set()
+    net_use = {}
+    with tempfile.NamedTemporaryFile("w", suffix=".def", dir=scratch, delete=False) as copy:
         with open(args.def_file) as source:
-            special = False
+            section = None
+            net = None
             for line in source:
-                if line.startswith("SPECIALNETS"):
-                    special = True
-                if not special:
+                if line.startswith(("COMPONENTS", "NETS", "SPECIALNETS")):
+                    section = line.split()[0]
+                elif line.startswith("END "):
+                    section = None
+                if section != "SPECIALNETS" and not line.startswith("END SPECIALNETS"):
                     copy.write(line)
-                if line.startswith("END SPECIALNETS"):
-                    special = False
+                if not args.highlight or section not in ("COMPONENTS", "NETS"):
+                    continue
+                words = line.split()
+                if len(words) >= 2 and words[0] == "-":
+                    if section == "COMPONENTS":
+                        components.add(words[1])
+                    else:
+                        net = words[1]
+                        net_use[net] = "SIGNAL"
+                if section == "NETS" and "USE" in words[:-1]:
+                    net_use[net] = words[words.index("USE") + 1]
+
+    # Listed names are checked before the long read
+    if args.highlight:
+        missing = [name for name in marked_names if name not in components]
+        missing += [f"net {name}" for name in marked_nets if name not in net_use]
+        if missing:
+            os.unlink(copy.name)
+            for name in missing:
+                print(f"picture: {name} is not in {args.def_file}", file=sys.stderr)
+            sys.exit(f"picture: {args.def_file} lacks {len(missing)} of the listed names")
+
+    options = def_options([tech_lef] + cell_lefs + [partition_lef], True)
+    if args.highlight:
+        options.lefdef_config.instance_property_name = "name"
+        options.lefdef_config.net_property_name = "net"
     layout = db.Layout()
     try:
-        layout.read(copy.name, def_options([tech_lef] + cell_lefs + [partition_lef], True))
+        layout.read(copy.name, options)
     finally:
         os.unlink(copy.name)
     top = layout.top_cell()
@@ -241,16 +314,98 @@ def main():
         canvas.save(path)
         print(f"picture: {path} {canvas.width}x{canvas.height}, {canvas.pixel * layout.dbu:.3f} um a pixel")
 
-    draw(die, args.width, args.output)
+    if args.output:
+        draw(die, args.width, args.output)
+
+    boxes = [polygon.bbox() for polygon in partitions.each()]
+    west = min(box.right for box in boxes)
+    east = max(box.left for box in boxes)
 
     # The spine's centre with 20 um of the partitions either side
     if args.centre:
-        boxes = [polygon.bbox() for polygon in partitions.each()]
-        west = min(box.right for box in boxes)
-        east = max(box.left for box in boxes)
         reach = round(20 / layout.dbu)
         middle = die.center().y
         draw(db.Box(west - reach, middle - 2 * reach, east + reach, middle + 2 * reach), args.width, args.centre)
+
+    # ------------------------------------------------------------------------
+    # Marked cells and nets in the spine
+    # ------------------------------------------------------------------------
+    # The reader takes the DEF's escapes off the names it stores. Rerouted
+    # clock leaves also reach many registers the change did not touch, so
+    # only signal nets are marked and the clock wiring stays grey.
+    if args.highlight:
+        dbu = layout.dbu
+        wanted = {unescape(name) for name in marked_names}
+        marked = []
+        for instance in top.each_inst():
+            if str(instance.property("name")) not in wanted:
+                continue
+            if instance.cell.name in cell_sizes:
+                width, height = cell_sizes[instance.cell.name]
+                marked.append(db.DBox(0, 0, width, height).transformed(instance.dcplx_trans).to_itype(dbu))
+            else:
+                marked.append(instance.bbox())
+        if len(marked) != len(wanted):
+            sys.exit(f"picture: {len(wanted)} cells listed, {len(marked)} found in the layout")
+
+        signal = {unescape(name) for name in marked_nets if net_use[name] == "SIGNAL"}
+        marked_wires = db.Region()
+        for name, *_ in WIRES:
+            for index in layout.layer_indexes():
+                if layout.get_info(index).name == name:
+                    for shape in top.shapes(index).each():
+                        if str(shape.property("net")) in signal:
+                            marked_wires.insert(shape.polygon)
+
+        # The spine's width by the marked cells' height and 10 um, cut into
+        # panels from north to south that are set left to right
+        span = db.Box()
+        for box in marked:
+            span += box
+        margin = round(10 / dbu)
+        crop = db.Box(min(west, span.left) - round(3 / dbu), max(die.bottom, span.bottom - margin),
+                      max(east, span.right) + round(3 / dbu), min(die.top, span.top + margin))
+        panels = args.highlight_panels
+        slice_height = math.ceil(crop.height() / panels)
+        panel_width = (args.highlight_width - PANEL_GAP * (panels - 1)) // panels
+
+        images = []
+        for panel in range(panels):
+            upper = crop.top - panel * slice_height
+            canvas = Canvas(db.Box(crop.left, upper - slice_height, crop.right, upper), panel_width, dbu)
+            pixel = canvas.pixel
+            line = pixel * min(3, max(1, round(1.0 / (pixel * dbu))))
+            canvas.paint(partitions, PARTITION)
+            canvas.paint(logic.merged(), *FAINT_LOGIC)
+            canvas.paint(registers.merged(), *FAINT_REGISTERS)
+            for region, *_ in wires:
+                canvas.paint(region, *FAINT_WIRES)
+
+            # Wires are widened to a pixel and cells to a marker, which gets
+            # a dark rim to lift it off the wires.
+            canvas.paint(marked_wires.sized(pixel // 2), MARKED_NETS, 0.9)
+            markers = db.Region()
+            reach = MARKER_PIXELS * pixel // 2
+            for box in marked:
+                centre = box.center()
+                markers.insert(db.Box(min(box.left, centre.x - reach), min(box.bottom, centre.y - reach),
+                                      max(box.right, centre.x + reach), max(box.top, centre.y + reach)))
+            canvas.paint(markers.sized(pixel), BACKGROUND, 0.8)
+            canvas.paint(markers, MARKED_CELLS)
+            canvas.outline(partitions, line, OUTLINE)
+            canvas.outline(db.Region(die), line, DIE)
+            images.append(canvas.image)
+
+        gap = numpy.empty((images[0].shape[0], PANEL_GAP, 3))
+        gap[:] = rgb(BACKGROUND)
+        gap[:, PANEL_GAP // 2 - 1:PANEL_GAP // 2 + 1] = rgb(DIVIDER)
+        parts = [images[0]]
+        for image in images[1:]:
+            parts += [gap, image]
+        picture = numpy.concatenate(parts, axis=1)
+        write_png(args.highlight_output, numpy.clip(numpy.rint(picture), 0, 255).astype(numpy.uint8))
+        print(f"picture: {args.highlight_output} {picture.shape[1]}x{picture.shape[0]} in {panels} panels, "
+              f"{pixel * dbu:.3f} um a pixel, {len(marked)} cells and {len(signal)} signal nets marked")
 
     print(f"picture: {len(memories)} memories in each of {partitions.count()} partitions")
     return 0
