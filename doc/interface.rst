@@ -61,7 +61,8 @@ shows. Fields not listed are ignored.
 ======= ============== ========================================================
 01      sample         antenna [61:56], bin [55:48], re [31:16], im [15:0]
 10      configuration  root u [61:54], zone width [53:46], threshold factor
-                       [45:30], occasion tag [29:22]
+                       [45:30], occasion tag [29:22], noise floor exponent
+                       F [20:16]
 11      occasion end   none
 00      malformed      none
 ======= ============== ========================================================
@@ -73,7 +74,9 @@ word never opens an occasion.
 
 The zone width is the cyclic-shift spacing N_CS in root-sequence samples. The
 threshold factor is unsigned with 8 fractional bits. The occasion tag is
-returned in the occasion's trailer.
+returned in the occasion's trailer. The noise floor exponent F is unsigned (0
+to 31) and sets the smallest noise term that the threshold uses (section 5.7).
+Release 1.0 ignores bits [20:16], which gives the same reports as F = 0.
 
 4. Occasions
 ============
@@ -96,7 +99,8 @@ finished with the occasion's samples and cleared its profile memories (section
 A configuration word accepted while no occasion is open applies to the next
 occasion to open. One accepted while an occasion is open applies to the
 occasion after it. Of several such words the last one applies. A configuration
-stays in force for later occasions until another replaces it.
+stays in force for later occasions until another replaces it. Every field of
+the word, the noise floor exponent included, applies to the same occasion.
 
 4.3 Repeated and missing samples
 --------------------------------
@@ -137,8 +141,10 @@ After reset the router discards every ingress word up to and including the
 first occasion end word, because the front end may have been in the middle of
 an occasion. Those words are accepted (ingress_ready high once the partitions
 are free) but neither counted nor reported, and a configuration word among
-them is ignored. The configuration is unconfigured
-after reset (section 4.4). The pass-through is not reset.
+them is ignored. Reset clears the configuration, the noise floor exponent
+with the other fields, so occasions are unconfigured (section 4.4) until a
+configuration word accepted after reset takes effect. The pass-through is not
+reset.
 
 5. Processing
 =============
@@ -254,7 +260,10 @@ slot into ``E[c]`` (at most 39 bits).
 
 A filled slot of a configured occasion is a detection when::
 
-    E[c] * 256 > factor * max(noise, 1)
+    E[c] * 256 > factor * max(noise, 2^F)
+
+with F the noise floor exponent of the occasion's configuration. F = 0 floors
+the noise term at one LSB, which is the rule of release 1.0.
 
 For a detection at bin b with zone width N, the zone is 0 and the timing
 advance b when N = 0. Otherwise zone z starts at bin
@@ -279,10 +288,12 @@ occasion order. The two top bits give the kind, as the following table shows.
 ======= ========= ==========================================================
 
 The metric and the noise field are short floating-point forms of E[c] and of
-the noise estimate. For a value x with ``L = bitlen(x)`` and a mantissa of M
-bits (8 for the metric, 6 for noise), the field is ``{L, mant}``, with L in 6
-bits and ``mant`` the M bits below the leading one: ``(x >> (L - M - 1)) mod
-2^M`` when ``L > M + 1``, else ``(x << (M + 1 - L)) mod 2^M``. Zero gives zero.
+the noise estimate. The noise field carries the estimate itself, also where
+the floor 2^F is larger. For a value x with ``L = bitlen(x)`` and a mantissa
+of M bits (8 for the metric, 6 for noise), the field is ``{L, mant}``, with L
+in 6 bits and ``mant`` the M bits below the leading one:
+``(x >> (L - M - 1)) mod 2^M`` when ``L > M + 1``, else
+``(x << (M + 1 - L)) mod 2^M``. Zero gives zero.
 
 The dropped count is the number of malformed words accepted since the
 previous occasion's end word, up to and including this occasion's end word,
