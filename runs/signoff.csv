@@ -13,6 +13,20 @@ dunefield_prach,setup_slack_ns,0.018758
 dunefield_prach,synth_cells,21915
 dunefield_prach,timed_endpoints,37992
 dunefield_prach,wire_length_um,551088
+dunefield_prach_eco,bench_occasion_cycles,27878
+dunefield_prach_eco,cell_area_um2,5093.14
+dunefield_prach_eco,core_area_um2,21729.4
+dunefield_prach_eco,die_area_um2,180821
+dunefield_prach_eco,excepted_endpoints,144
+dunefield_prach_eco,exceptions,5
+dunefield_prach_eco,hold_slack_ns,0.005926
+dunefield_prach_eco,multicycles,3
+dunefield_prach_eco,period_ns,0.888
+dunefield_prach_eco,power_mw,227.004
+dunefield_prach_eco,setup_slack_ns,0.018044
+dunefield_prach_eco,synth_cells,22215
+dunefield_prach_eco,timed_endpoints,38172
+dunefield_prach_eco,wire_length_um,554854
 prach_partition,cell_area_um2,6509.49
 prach_partition,core_area_um2,17797.4
 prach_partition,die_area_um2,18378.4
