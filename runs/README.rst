@@ -35,6 +35,8 @@ R10    prach_partition  sign-off     +3.6       0        +3.3      0         0  
 R10    dunefield_prach  sign-off     +18.8      0        +6.1      0         0     5,056
 R10    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
 R12    dunefield_prach  ECO          +11.5      0        +6.1      0         0     5,093
+R13    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R13    dunefield_prach  ECO sign-off +18.0      0        +5.9      0         -     5,093
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -70,6 +72,7 @@ the windows that the deck ran.
   time-out for the sign-off's proof, which the proof did not take.
 - ``r12_noise_floor_eco.rst``: the noise-floor ECO on release 1.0's routed
   top, its added cells, rerouted nets and touched paths.
+- ``r13_release.rst``: the release 1.1 run at one commit.
 
 3. RTL freeze
 =============

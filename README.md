@@ -10,9 +10,9 @@ hardened partitions (`prach_partition`, eight antennas and ten SRAMs each)
 stand around a spine (`dunefield_prach`) that also carries a 528-bit uplink
 bus through exactly three register stages.
 
-<img src="runs/images/r10_top_route.png" width="320" alt="routed dunefield_prach">
+<img src="runs/images/r13_top_route.png" width="320" alt="routed dunefield_prach">
 
-The routed block of release 1.0 (run R10): eight partitions in two columns,
+The routed block of release 1.1 (run R13): eight partitions in two columns,
 the west column mirrored, around a 40 um spine on a 311.2 x 581.0 um die.
 Each partition holds eight profile memories and two covariance memories on
 its far side, with every port facing the spine. The picture leaves out the
@@ -20,51 +20,77 @@ supply mesh and draws each partition's memories from the partition's own
 layout. In the spine, registers are white, other logic cells grey and signal
 wires coloured by layer.
 
-**Release 1.0, not signed off.** Release 1.0 is commit 3415a1d, built and
-judged from a clean clone with an empty build folder in run R10. The whole
-sign-off runs end SIGNOFF OPEN at both levels, and the release runs
-(`signoff run --release`) end SIGNOFF FAIL on the same items. The partition
-passes 28 checks and has its mutants open (25 of 30 caught, 26 needed). The
-top passes 29 checks, DRC and static IR drop among them, and its levels
-check stays open only because the partition's run is OPEN. Every own check
-passes. The open items are listed in `signoff/pending` and below.
+**Release 1.1, not signed off.** Release 1.1 adds a configured noise floor
+to the detection rule: bits [20:16] of the configuration word, which release
+1.0 ignores, give an exponent F, and a slot is a detection when
+`E[c] * 256 > factor * max(noise, 2^F)` (the interface specification,
+section 4.2). The change is an ECO on release 1.0's routed top, with its RTL,
+model, bench and vector changes as patches in `eco/`, its own layout script
+and its own sign-off configuration (the integration notes, section 11). The
+partition is unchanged. Release 1.1 is commit 777729c, built and judged
+from a clean clone with an empty build folder in run R13.
+The partition's whole run ends SIGNOFF OPEN (28 checks pass, mutants open).
+On the ECO's whole run, every check that had ended when this README was
+written passed (lock, design, bench, coverage, mutants, gatesim, size,
+structure, equiv and rtl against the patched RTL, crossings, frozen,
+placement, grid, routing, power, ir, lvs, timing), its levels check follows
+the partition's OPEN run, and its DRC and the release runs were still
+running. Every own check on the ECO's layout passes except check-cells,
+which stops on an ECO inverter whose class its rules do not know.
 
 ## Targets and results
 
 The targets of the specification are given against the measured results of
-run R10 at commit 3415a1d in the following table (records in `runs/`).
+run R13 at commit 777729c in the following table (records in `runs/`). The
+top's figures are the ECO's, whose layout release 1.1 hands off.
 
 | Target | Limit | Result |
 |---|---|---|
 | Occasion throughput (`bench_occasion_cycles`) | 48,000 cycles | 27,878 |
 | Setup at SS / hold at FF, partition sign-off | 0 | +3.6 ps / +3.3 ps |
-| Setup at SS / hold at FF, top sign-off | 0 | +18.8 ps / +6.1 ps |
-| Setup at SS / hold at FF, flat with extracted parasitics | 0 | +8.9 ps / +6.1 ps |
-| Insertion delay, pin to any flop or SRAM pin | 595 ps | 450.5 ps SS, 296.0 ps FF |
-| Skew over the whole domain | 100 ps | 35.5 ps SS, 41.5 ps FF |
-| Partition port budgets in all eight contexts | budget | met, worst margin 29.6 ps |
-| Hold buffers | under 10% of cell area | 3.1% |
-| SLVT cells | at most 32% | 9.0% |
+| Setup at SS / hold at FF, top (ECO) sign-off | 0 | +18.0 ps / +5.9 ps |
+| ECO: start cells moved, removed, resized | 0 | 0, 0, 0 |
+| ECO: cells added | 360 | 307 (264 of added logic, 39 operand inverters, 4 repair buffers) |
+| ECO: nets rerouted | reported | 464 |
 | Static IR drop, partition share | 0.6% | 0.27% VDD, 0.28% VSS |
-| Static IR drop, top share | 1.4% | 1.07% VDD, 1.00% VSS |
-| Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 226.9 mW in all (estimates) |
-| Pass-through depth | exactly 3 stages | 3 on the sign-off netlist and in every bench run |
-| Power streams at the adder | same cycle, at most 4 after the output register | 3 for all eight |
+| Static IR drop, top share | 1.4% | 0.90% VDD, 0.94% VSS |
+| Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 227.0 mW in all (estimates) |
 | Partition die area | 18,380 um2 | 18,378.4 um2 |
 | Top die area | 180,830 um2 | 180,820.8 um2 |
-| Coverage, lines and branches | 90% | 99.4% and 99.0% (partition), 99.6% and 99.5% (top) |
-| Mutants | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 90%, top 86.7% and 90% |
+| Mutants | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 90%, top on the patched RTL 86.7% and 90% |
+| Setup at SS / hold at FF, flat with extracted parasitics (ECO) | 0 | +12.6 ps / +5.9 ps |
+| Insertion delay, pin to any flop or SRAM pin (ECO) | 595 ps | 451 ps SS, 297 ps FF |
+| Skew over the whole domain (ECO) | 100 ps | 35 ps SS, 41 ps FF |
+| Partition port budgets in all eight contexts (ECO) | budget | met, worst margin 28.7 ps |
+| Pass-through depth | exactly 3 stages | 3 on the ECO's sign-off netlist |
+| Scan shift, every chain (ECO) | all 36 | pass, 1,570 to 1,815 flops |
 
-RTL freeze is declared at commit 0b040e5 (see `runs/README.rst`). The
-hand-off views, their manifest and the integration notes are described in
-`doc/integration.rst`.
+RTL freeze is declared at commit 0b040e5 (see `runs/README.rst`); release
+1.1 changes the RTL only through `eco/rtl.patch`. The hand-off views, their
+manifest and the integration notes are described in `doc/integration.rst`.
 
 ## Open items
 
 - Partition mutants: 25 of 30 are caught. The five survivors change no
   output under inputs that the interface allows (see `signoff/pending` and
-  run R09). The top's levels check stays open, and both release runs fail,
-  for as long as the partition's run is OPEN.
+  run R09), and the sign-off's own proof decides none of them within its
+  20 s limit, which the configuration's `patience` does not reach (run
+  R11). The ECO's levels check stays open, and the release runs fail, for
+  as long as the partition's run is OPEN.
+- check-cells fails on the ECO's layout: its class rules do not know the
+  ECO's inverters (``eco_*``), so hold buffer and SLVT shares (3.1% and
+  9.2%) were printed but the check is a listed miss.
+- The ECO's whole run's DRC and the release runs of R13 had not ended at
+  this commit; their verdicts are not recorded.
+- Release 1.0's top configuration (`signoff/dunefield_prach.toml`) was not
+  run again at commit 777729c. Its layout rebuilt byte-identical to run
+  R10's, whose runs stand for it.
+- After commit 777729c, commit 42f4342 added two tests to the ECO's bench
+  (28 of 30 of the top's mutants on the patched RTL in a run of its own);
+  the R13 figures are from the release commit's bench (26 of 30).
+- CI passed at 777729c and 42f4342, in 33 and 36 minutes while the release
+  run used every core; its time on an idle machine at these commits was not
+  measured (955 s at 4c984b2).
 - The scan ports take a second setup cycle in func mode, where scan_en is
   held low, in place of the plan's single-cycle 400 ps budget. Both benches
   change scan_in at every edge in every func run, and a run with scan_en
@@ -76,9 +102,6 @@ hand-off views, their manifest and the integration notes are described in
   read through memory views without the kit's placeholder power
   (`scripts/memory_views.py`), so they are estimates. Memory timing is
   typical only, so paths through the memories are estimates.
-- Flat timing reads 214 driver pins without parasitics. Each drives a net
-  with no load (205 unused CON and 8 unused SN outputs of full adders, and
-  one unused tie cell), so no timed path crosses them.
 - The partition holds 41,053 cells against the planned 24,000, so its
   outline is 135.6 um rather than 116 um and the die grows to 311.2 x
   581.0 um. Hold slack is thin but met (+3.3 ps in the partition at FF).
@@ -108,9 +131,9 @@ under the sign-off command, the partition's flow through global placement
 with its floorplan check, its equivalence proof and early sign-off, and the
 top's early sign-off on its synthesized netlist, and the check that the
 top's bump feed points match the bump array. `make signoff` builds every
-level from a clean checkout to GDS, runs the sign-off command on the
-partition and then on the top, and runs the project's own checks (`make -k
-checks`); `make handoff` builds the hand-off views and their manifest in
+level from a clean checkout to GDS, the ECO included, runs the sign-off
+command on the partition, the top and the ECO, and runs the project's own
+checks on release 1.0's top and on the ECO's (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
 `build/handoff/`, starting a whole sign-off run only where its outputs are
 missing. `build/`
 should be a link to a scratch folder.
