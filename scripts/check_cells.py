@@ -21,9 +21,13 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 # hand-placed trunk, clkbuf_* the tree builder's, REPEATER_NAME the repair's
 # buffers and inverters (input and output at the ports) and _N_ synthesis.
 # Masters give the rest: SDF scan flops, ICG clock gates in the clock tree,
-# and fill, decap and tap cells. A buffer or inverter under any other name
-# fails the check, so that a new step's cells are not counted as logic.
+# and fill, decap and tap cells. The noise-floor ECO names the added logic's
+# cells eco_N after synthesis's _N_, and the inverters that give a leaf its
+# operand's polarity eco_operand_inverter_BIT; both are logic (ECO_NAME). A
+# buffer or inverter under any other name fails the check, so that a new
+# step's cells are not counted as logic.
 CLOCK_NAME = re.compile(r"^(clock_|clkbuf_)")
+ECO_NAME = re.compile(r"^eco_(\d+|operand_inverter_\d+)$")
 REPEATER_NAME = re.compile(r"^(load_slew|rebuffer|input|output|fanout|max_length)\d+$")
 SYNTHESIS_NAME = re.compile(r"^([\w.\[\]]+\.)?_\d+_$")
 PHYSICAL_CLASSES = {"FILLER": "fill", "DECAP": "decap", "TAPCELL": "tap"}
@@ -87,7 +91,7 @@ def placement_class(name, master, kind):
     if kind in ("buffer", "inverter"):
         if REPEATER_NAME.match(name):
             return "repeaters"
-        if not SYNTHESIS_NAME.match(name):
+        if not SYNTHESIS_NAME.match(name) and not ECO_NAME.match(name):
             raise CheckError(f"{name} ({master}): buffer or inverter of no known step")
     return "functional"
 
