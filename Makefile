@@ -198,14 +198,20 @@ memory-views: $(MEMORY_VIEWS)
 $(BUILD)/memories/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/memory_views.py
 	$(PYTHON) scripts/memory_views.py --out $(BUILD)/memories $<
 
-.PHONY: ci ci-model ci-checks ci-top ci-eco
+.PHONY: ci ci-model ci-checks ci-checks-partition ci-checks-top ci-top ci-eco
 ci: ci-model check-bump-sources ci-checks ci-partition ci-top ci-eco
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-ci-checks: memory-views
+# The two levels' source checks are independent runs, so that make -j can
+# run them beside each other and beside the partition's layout chain.
+ci-checks: ci-checks-partition ci-checks-top
+
+ci-checks-partition: memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(PARTITION)) -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(PARTITION)/ci
+
+ci-checks-top: memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
 
 # The ECO's patches applied to a copy, and its design and bench checks
