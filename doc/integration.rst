@@ -264,7 +264,10 @@ scan_out   out   36    south   chain outputs
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. A partition's
-chain holds 1,570 flops and a spine chain 1,785. The scan flops have only an
+chain holds 1,570 flops. In release 1.0 each spine chain holds 1,785; in
+release 1.1 the noise-floor ECO's 36 registers join the spine's chains 2 and
+3 (section 11), which then hold 1,791 and 1,815 flops, while chains 0 and 1
+keep 1,785 (scan shift check of run R14). The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
 In shift mode the scan ports of the block have budgets of 2.0 ns at 5.0 ns.
 The port registers are in the chains, so ingress_ready, report_valid,
@@ -422,6 +425,7 @@ top and on the ECO's. The figures of the ECO are in the run record R12.
 
 The ports, their pins and budgets, the abstract and the supply are those of
 release 1.0. The Liberty views, netlist and parasitics of the top are
-written again from the ECO's layout. The spine's scan chains 0 to 3 hold the
-36 new registers, so their lengths differ from release 1.0's (section 7).
+written again from the ECO's layout. The spine's scan chains 2 and 3 hold
+the 36 new registers, so their lengths differ from release 1.0's (section
+7), and a test program for release 1.0 must be regenerated for them.
 
