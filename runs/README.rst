@@ -37,11 +37,17 @@ R10    both, flat       own checks   +8.9       0        +6.1      -         -  
 R12    dunefield_prach  ECO          +11.5      0        +6.1      0         0     5,093
 R13    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
 R13    dunefield_prach  ECO sign-off +18.0      0        +5.9      0         -     5,093
+R14    prach_partition  sign-off     +3.6       0        +3.3      0         0     6,509
+R14    dunefield_prach  sign-off     +18.8      0        +6.1      0         0     5,056
+R14    dunefield_prach  ECO sign-off +18.0      0        +5.9      0         0     5,093
+R14    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
+R14    both, flat (6)   own checks   +12.6      0        +5.9      -         -     57,169 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
 (3) before hold repair. (4) the DRC deck was stopped after 63 of 378
 windows. (5) all cells of the block, eight partitions and the spine.
+(6) on the noise-floor ECO's layout of the top.
 The DRC column counts markers in rules that stock blocks do not break, on
 the windows that the deck ran.
 
@@ -72,7 +78,11 @@ the windows that the deck ran.
   time-out for the sign-off's proof, which the proof did not take.
 - ``r12_noise_floor_eco.rst``: the noise-floor ECO on release 1.0's routed
   top, its added cells, rerouted nets and touched paths.
-- ``r13_release.rst``: the release 1.1 run at one commit.
+- ``r13_release.rst``: a first release 1.1 run at one commit, which did
+  not finish.
+- ``r14_release.rst``: the release 1.1 run at one commit, with the whole and
+  release runs of all three configurations, the own checks and the
+  hand-off.
 
 3. RTL freeze
 =============
