@@ -10,15 +10,16 @@ hardened partitions (`prach_partition`, eight antennas and ten SRAMs each)
 stand around a spine (`dunefield_prach`) that also carries a 528-bit uplink
 bus through exactly three register stages.
 
-<img src="runs/images/r13_top_route.png" width="320" alt="routed dunefield_prach">
+<img src="runs/images/r14_top_route.png" width="320" alt="routed dunefield_prach">
 
-The routed block of release 1.1 (run R13): eight partitions in two columns,
-the west column mirrored, around a 40 um spine on a 311.2 x 581.0 um die.
-Each partition holds eight profile memories and two covariance memories on
-its far side, with every port facing the spine. The picture leaves out the
-supply mesh and draws each partition's memories from the partition's own
-layout. In the spine, registers are white, other logic cells grey and signal
-wires coloured by layer.
+The routed top of run R14: eight partitions in two columns, the west column
+mirrored, around a 40 um spine on a 311.2 x 581.0 um die. Each partition
+holds eight profile memories and two covariance memories on its far side,
+with every port facing the spine. The picture leaves out the supply mesh and
+draws each partition's memories from the partition's own layout. In the
+spine, registers are white, other logic cells grey and signal wires coloured
+by layer. The noise-floor ECO of release 1.1 adds 307 cells in the spine
+(`runs/images/r12_eco_cells.png`).
 
 **Release 1.1, not signed off.** Release 1.1 adds a configured noise floor
 to the detection rule: bits [20:16] of the configuration word, which release
@@ -27,21 +28,29 @@ to the detection rule: bits [20:16] of the configuration word, which release
 section 4.2). The change is an ECO on release 1.0's routed top, with its RTL,
 model, bench and vector changes as patches in `eco/`, its own layout script
 and its own sign-off configuration (the integration notes, section 11). The
-partition is unchanged. Release 1.1 is commit 777729c, built and judged
-from a clean clone with an empty build folder in run R13.
-The partition's whole run ends SIGNOFF OPEN (28 checks pass, mutants open).
-On the ECO's whole run, every check that had ended when this README was
-written passed (lock, design, bench, coverage, mutants, gatesim, size,
-structure, equiv and rtl against the patched RTL, crossings, frozen,
-placement, grid, routing, power, ir, lvs, timing), its levels check follows
-the partition's OPEN run, and its DRC and the release runs were still
-running. Every own check on the ECO's layout passes except check-cells,
-which stops on an ECO inverter whose class its rules do not know.
+partition is unchanged. Release 1.1 is commit 51dc468, built and judged from
+a clean clone with an empty build folder in run R14 (`runs/r14_release.rst`):
+`make signoff` in its steps, `make -k checks`, `make handoff` and the release
+runs of all three configurations.
+
+Closed in release 1.1: the noise-floor ECO (307 cells added, none moved,
+removed or resized, 464 nets rerouted), its tests and its own sign-off
+configuration with a frozen table and goals; the layout picture without the
+supply mesh; the clock's arrival at each partition's first clock pin,
+measured in flat timing (`doc/clock_arrival.rst`); the own checks on the
+ECO's layout, all passing. Open: the partition's mutants (25 of 30 against
+26), whose five survivors the sign-off's proof left undecided in five
+attempts and which the benches, kept as they are, do not catch. So the
+partition's whole run ends SIGNOFF OPEN with 27 checks passed, the whole
+runs of release 1.0's top and of the ECO end SIGNOFF OPEN on their levels
+check alone (28 and 29 checks passed), and the release runs fail on those
+items: the partition's on mutants (27 passed), the ECO's (30 passed) and
+release 1.0's top's (29 passed) on levels.
 
 ## Targets and results
 
 The targets of the specification are given against the measured results of
-run R13 at commit 777729c in the following table (records in `runs/`). The
+run R14 at commit 51dc468 in the following table (records in `runs/`). The
 top's figures are the ECO's, whose layout release 1.1 hands off.
 
 | Target | Limit | Result |
@@ -50,18 +59,20 @@ top's figures are the ECO's, whose layout release 1.1 hands off.
 | Setup at SS / hold at FF, partition sign-off | 0 | +3.6 ps / +3.3 ps |
 | Setup at SS / hold at FF, top (ECO) sign-off | 0 | +18.0 ps / +5.9 ps |
 | ECO: start cells moved, removed, resized | 0 | 0, 0, 0 |
-| ECO: cells added | 360 | 307 (264 of added logic, 39 operand inverters, 4 repair buffers) |
+| ECO: cells added | 360 | 307 (36 registers, 228 added logic, 39 operand inverters, 4 repair buffers) |
 | ECO: nets rerouted | reported | 464 |
 | Static IR drop, partition share | 0.6% | 0.27% VDD, 0.28% VSS |
-| Static IR drop, top share | 1.4% | 0.90% VDD, 0.94% VSS |
+| Static IR drop, top share (ECO) | 1.4% | 1.07% VDD, 1.00% VSS |
 | Power on the workload (TT, memories at the specified figure) | none | 24.99 mW a partition, 227.0 mW in all (estimates) |
 | Partition die area | 18,380 um2 | 18,378.4 um2 |
 | Top die area | 180,830 um2 | 180,820.8 um2 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 90%, top on the patched RTL 86.7% and 90% |
+| Mutants | 85% of 30, 70% of 20 in control | partition 83.3% (open) and 90%, top on the patched RTL 93.3% and 90% |
+| Coverage, lines / branches (ECO) | 90% | 99.6% / 99.5% |
 | Setup at SS / hold at FF, flat with extracted parasitics (ECO) | 0 | +12.6 ps / +5.9 ps |
 | Insertion delay, pin to any flop or SRAM pin (ECO) | 595 ps | 451 ps SS, 297 ps FF |
 | Skew over the whole domain (ECO) | 100 ps | 35 ps SS, 41 ps FF |
 | Partition port budgets in all eight contexts (ECO) | budget | met, worst margin 28.7 ps |
+| Hold buffers / SLVT share (ECO) | 10% of area / 32% of cells | 3.1% / 9.0% |
 | Pass-through depth | exactly 3 stages | 3 on the ECO's sign-off netlist |
 | Scan shift, every chain (ECO) | all 36 | pass, 1,570 to 1,815 flops |
 
@@ -74,23 +85,15 @@ manifest and the integration notes are described in `doc/integration.rst`.
 - Partition mutants: 25 of 30 are caught. The five survivors change no
   output under inputs that the interface allows (see `signoff/pending` and
   run R09), and the sign-off's own proof decides none of them within its
-  20 s limit, which the configuration's `patience` does not reach (run
-  R11). The ECO's levels check stays open, and the release runs fail, for
-  as long as the partition's run is OPEN.
-- check-cells fails on the ECO's layout: its class rules do not know the
-  ECO's inverters (``eco_*``), so hold buffer and SLVT shares (3.1% and
-  9.2%) were printed but the check is a listed miss.
-- The ECO's whole run's DRC and the release runs of R13 had not ended at
-  this commit; their verdicts are not recorded.
-- Release 1.0's top configuration (`signoff/dunefield_prach.toml`) was not
-  run again at commit 777729c. Its layout rebuilt byte-identical to run
-  R10's, whose runs stand for it.
-- After commit 777729c, commit 42f4342 added two tests to the ECO's bench
-  (28 of 30 of the top's mutants on the patched RTL in a run of its own);
-  the R13 figures are from the release commit's bench (26 of 30).
-- CI passed at 777729c and 42f4342, in 33 and 36 minutes while the release
-  run used every core; its time on an idle machine at these commits was not
-  measured (955 s at 4c984b2).
+  20 s limit, which the configuration's `patience` does not reach (runs R11
+  and R14). Both tops' levels checks stay open, and the release runs fail,
+  for as long as the partition's run is OPEN.
+- In run R14 the lock check found no locked limits beside the clone when
+  the three whole runs and the partition's release run started, and was
+  not applicable there; the tops' release runs and `--only lock` runs of
+  all three configurations in the same clone passed it.
+- The release run of release 1.0's top was stopped once for memory, before
+  any verdict, and run again (run R14, section 2).
 - The scan ports take a second setup cycle in func mode, where scan_en is
   held low, in place of the plan's single-cycle 400 ps budget. Both benches
   change scan_in at every edge in every func run, and a run with scan_en
@@ -126,11 +129,14 @@ manifest and the integration notes are described in `doc/integration.rst`.
 ## Building and testing
 
 The test command is `.ci/run`, which installs the Python packages and runs
-`make ci`: the model tests, the benches, mutants and coverage at both levels
-under the sign-off command, the partition's flow through global placement
-with its floorplan check, its equivalence proof and early sign-off, and the
-top's early sign-off on its synthesized netlist, and the check that the
-top's bump feed points match the bump array. `make signoff` builds every
+`make -j 3 ci`: the model tests, the benches, mutants and coverage at both
+levels under the sign-off command, the partition's flow through global
+placement with its floorplan check, its equivalence proof and early
+sign-off, the top's early sign-off on its synthesized netlist, the ECO's
+design and bench checks on the patched copy, and the check that the top's
+bump feed points match the bump array. The two levels' sign-off runs and the
+layout chain go side by side; a clean clone of commit 51dc468 passed it in
+565 s on an otherwise idle machine (run R14). `make signoff` builds every
 level from a clean checkout to GDS, the ECO included, runs the sign-off
 command on the partition, the top and the ECO, and runs the project's own
 checks on release 1.0's top and on the ECO's (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
