@@ -48,7 +48,7 @@ include tools/flow.mk
 # A stage runs again only when the content of its inputs, its command line or
 # the listed variables change. A stage reads the level's shared scripts and
 # its own, never the scripts of the other stages.
-target_scripts = $(addprefix flow/common/,views.tcl ir.tcl picture.tcl) $(addprefix flow/$(TOP)/,eco.tcl)
+target_scripts = $(addprefix flow/common/,views.tcl ir.tcl picture.tcl)
 level_sources = $(sort $(filter-out $(target_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc)))
 shared_sources = $(filter-out $(foreach stage,$(STAGES_$(1)),flow/$(1)/$(stage).tcl),$(level_sources))
 stage_sources = $(call shared_sources,$(1)) $(wildcard flow/$(1)/$(2).tcl)
@@ -198,8 +198,8 @@ memory-views: $(MEMORY_VIEWS)
 $(BUILD)/memories/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/memory_views.py
 	$(PYTHON) scripts/memory_views.py --out $(BUILD)/memories $<
 
-.PHONY: ci ci-model ci-checks ci-checks-partition ci-checks-top ci-top ci-eco
-ci: ci-model check-bump-sources ci-checks ci-partition ci-top ci-eco
+.PHONY: ci ci-model ci-checks ci-checks-partition ci-checks-top ci-top
+ci: ci-model check-bump-sources ci-checks ci-partition ci-top
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -213,10 +213,6 @@ ci-checks-partition: memory-views
 
 ci-checks-top: memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --only $(CI_GROUPS) --out $(BUILD)/$(TOP)/ci
-
-# The ECO's patches applied to a copy, and its design and bench checks
-ci-eco: eco-source memory-views
-	$(SIGNOFF) run $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(BUILD)/eco/ci
 
 ci-top: top-synth memory-views
 	$(SIGNOFF) run $(SIGNOFF_$(TOP)) -j $(SIGNOFF_THREADS) --early $(BUILD)/$(TOP)/synth.v --out $(BUILD)/$(TOP)/early
@@ -233,7 +229,7 @@ partition-signoff: views gds memory-views
 
 top-signoff: partition-signoff
 
-signoff: partition-signoff top-signoff eco-signoff
+signoff: partition-signoff top-signoff
 	$(MAKE) -k checks CHECKS_LAYOUT=signoff
 
 # ============================================================================
@@ -241,19 +237,17 @@ signoff: partition-signoff top-signoff eco-signoff
 # ============================================================================
 # Netlists and parasitics come from the sign-off runs, which extract them from
 # the final layouts. The top's views are written like the partition's, one
-# corner a session, from constraints without the port drivers. Release 1.1
-# hands off the noise-floor ECO's layout of the top.
+# corner a session, from constraints without the port drivers.
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_WORK      ?= $(HANDOFF)_work
 HANDOFF_CORNERS   := SS TT FF
-HANDOFF_TOP       := $(BUILD)/eco
-SIGNOFF_OUT_LEVEL  = $(BUILD)/signoff/$(1)$(if $(filter $(TOP),$(1)),_eco)_full
-LEVEL_LAYOUT       = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
-level_stage        = $(if $(filter $(TOP),$(1)),ECO stage,final stage)
+HANDOFF_TOP       := $(BUILD)/$(TOP)
+SIGNOFF_OUT_LEVEL  = $(BUILD)/signoff/$(1)_full
+LEVEL_LAYOUT       = $(BUILD)/$(1)
 TOP_VIEWS         := $(HANDOFF_TOP)/views
 
 .PHONY: handoff top-views
-top-views: eco-layout
+top-views: top-final
 	mkdir -p $(TOP_VIEWS)
 	sed '/set_driving_cell/d' constraints/$(TOP)_func.sdc > $(TOP_VIEWS)/$(TOP)_views.sdc
 	env DESIGN=$(TOP) BUILD_DIR=$(HANDOFF_TOP) SDC_FILE=$(TOP_VIEWS)/$(TOP)_views.sdc \
@@ -275,9 +269,9 @@ signoff_outputs = $(addprefix $(call SIGNOFF_OUT_LEVEL,$(1))/,layout/final.def l
 $(call signoff_outputs,$(PARTITION)) &:
 	$(MAKE) partition-signoff
 
-# The ECO's run reads the partition's, which must not start again with it
+# The top's run reads the partition's, which must not start again with it
 $(call signoff_outputs,$(TOP)) &: | $(call signoff_outputs,$(PARTITION))
-	$(MAKE) eco-signoff -o partition-signoff
+	$(MAKE) top-signoff -o partition-signoff
 
 # Clock arrivals are measured again on the layouts that sign-off wrote
 $(HANDOFF_WORK)/clocks.txt: $(call signoff_outputs,$(PARTITION)) $(call signoff_outputs,$(TOP))
@@ -286,7 +280,7 @@ $(HANDOFF_WORK)/clocks.txt: $(call signoff_outputs,$(PARTITION)) $(call signoff_
 
 # Top stream with the partition cell left empty
 .PHONY: handoff-gds
-handoff-gds: eco-layout views
+handoff-gds: top-final views
 	mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/run_stage.py --stamp $(HANDOFF_WORK)/gds.stamp --log $(HANDOFF_WORK)/gds.log \
 	    --inputs $(HANDOFF_TOP)/final.def $(TOP_GDS_LEFS) scripts/merge_gds.py \
@@ -301,7 +295,7 @@ handoff_level_views = \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(1)_$(corner).spef,$(call SIGNOFF_OUT_LEVEL,$(1))/parasitics/$(corner).spef,sign-off run $(call SIGNOFF_OUT_LEVEL,$(1)))) \
     $(foreach mode,func shift,$(call handoff_view,$(1)_$(mode).sdc,constraints/$(1)_$(mode).sdc,checkout))
 
-handoff: views gds eco-gds top-views $(call signoff_outputs,$(PARTITION)) $(call signoff_outputs,$(TOP)) \
+handoff: views gds top-gds top-views $(call signoff_outputs,$(PARTITION)) $(call signoff_outputs,$(TOP)) \
          $(HANDOFF_WORK)/clocks.txt handoff-gds
 	$(PYTHON) scripts/handoff.py verify \
 	    $(foreach level,$(PARTITION) $(TOP),--layout $(level) $(call LEVEL_LAYOUT,$(level))/final.def $(call SIGNOFF_OUT_LEVEL,$(level))/layout/final.def) \
@@ -314,14 +308,14 @@ handoff: views gds eco-gds top-views $(call signoff_outputs,$(PARTITION)) $(call
 	$(PYTHON) scripts/partition_budgets.py $(SIGNOFF_$(PARTITION)) --design $(PARTITION) \
 	    -o $(HANDOFF)/$(PARTITION)_budgets.txt
 	$(PYTHON) scripts/handoff.py collect --out $(HANDOFF) --design $(TOP) \
-	    $(call handoff_view,$(TOP).gds,$(HANDOFF)/$(TOP).gds,ECO stage$(comma) streamed with the partition cell empty (handoff-gds)) \
-	    $(call handoff_view,$(TOP)_merged.gds,$(HANDOFF_TOP)/final.gds,ECO stage$(comma) streamed with the partition's layout (eco-gds)) \
+	    $(call handoff_view,$(TOP).gds,$(HANDOFF)/$(TOP).gds,final stage$(comma) streamed with the partition cell empty (handoff-gds)) \
+	    $(call handoff_view,$(TOP)_merged.gds,$(HANDOFF_TOP)/final.gds,final stage$(comma) streamed with the partition's layout (top-gds)) \
 	    $(call handoff_view,$(PARTITION).gds,$(BUILD)/$(PARTITION)/final.gds,final stage (gds)) \
 	    $(call handoff_view,gds_check.txt,$(HANDOFF)/gds_check.txt,scripts/check_handoff_gds.py on the three streams) \
-	    $(call handoff_view,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,ECO stage (top-views)) \
+	    $(call handoff_view,$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef,final stage (top-views)) \
 	    $(call handoff_view,$(PARTITION).lef,$(PARTITION_DIR)/$(PARTITION).lef,final stage (views)) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
-	        $(call handoff_view,$(level)_$(corner).lib,$(if $(filter $(TOP),$(level)),$(TOP_VIEWS),$(PARTITION_DIR))/$(level)_$(corner).lib,$(call level_stage,$(level)) ($(if $(filter $(TOP),$(level)),top-views,views)$(comma) $(corner) alone)))) \
+	        $(call handoff_view,$(level)_$(corner).lib,$(if $(filter $(TOP),$(level)),$(TOP_VIEWS),$(PARTITION_DIR))/$(level)_$(corner).lib,final stage ($(if $(filter $(TOP),$(level)),top-views,views)$(comma) $(corner) alone)))) \
 	    $(foreach level,$(PARTITION) $(TOP),$(call handoff_level_views,$(level))) \
 	    $(call handoff_view,$(PARTITION)_budgets.txt,$(HANDOFF)/$(PARTITION)_budgets.txt,$(SIGNOFF_$(PARTITION)) (scripts/partition_budgets.py)) \
 	    $(call handoff_view,clock_arrival.txt,$(HANDOFF_WORK)/clocks.txt,check-clocks on both sign-off runs) \
@@ -343,7 +337,6 @@ clean-top:
 # Top-level back end
 # ============================================================================
 -include flow/$(TOP)/top.mk
--include flow/$(TOP)/eco.mk
 
 # ============================================================================
 # Own checks

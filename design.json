@@ -62,8 +62,9 @@
       "+test=edge",
       "+test=malformed +stall=1",
       "+test=reset_mid",
-      "+test=reset_min",
-      "+test=unconfigured"
+      "+test=reset_min +report_hold=2",
+      "+test=unconfigured",
+      "+test=floor +reset_word=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,8 +17,8 @@ sample bus it passes through in exactly three cycles. Its ports and their
 behaviour are given in the interface specification, and its floorplan, clock
 and power plan in the specification.
 
-Release 1.1 is release 1.0 with the noise-floor ECO in the top (section
-11). The partition, the ports, the pins and the outline are unchanged.
+The releases and what each changed are listed in section 11. The main line
+holds release 1.1's function, with the noise floor in the top's RTL.
 
 The die is 311.202 x 581.040 um, fixed at RTL freeze from the partition
 outline of 135.594 x 135.540 um (the specification, section 5.3). The block
@@ -30,7 +30,7 @@ routes nothing across it. The partition routes on M1 to M5.
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``. The partition's layout, abstract and timing models come
-from its final stage, and the top's from the ECO stage (section 11). The
+from its final stage, and the top's from its own final stage. The
 netlists and parasitics come from the whole sign-off runs
 ``build/signoff/prach_partition_full`` and
 ``build/signoff/dunefield_prach_eco_full``. A sign-off run is started only where
@@ -267,7 +267,9 @@ Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 chain holds 1,570 flops. In release 1.0 each spine chain holds 1,785; in
 release 1.1 the noise-floor ECO's 36 registers join the spine's chains 2 and
 3 (section 11), which then hold 1,791 and 1,815 flops, while chains 0 and 1
-keep 1,785 (scan shift check of run R14). The scan flops have only an
+keep 1,785 (scan shift check of run R14). The main line synthesizes the
+noise floor with the rest of the top, so its chains are rebalanced by the
+stitching. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
 In shift mode the scan ports of the block have budgets of 2.0 ns at 5.0 ns.
 The port registers are in the chains, so ingress_ready, report_valid,
@@ -359,73 +361,30 @@ Scan                             chains shifted in simulation through every
                                  fault coverage was measured
 ================================ =============================================
 
-11. Noise-floor ECO
-===================
+11. Releases
+============
+
+Each release rebuilds from its own commit with ``make signoff``, ``make -k
+checks`` and ``make handoff`` in a clean checkout, and is judged by the run
+named in the following table.
+
+======= ======= ===== ==========================================================
+Release Commit  Run   Change
+======= ======= ===== ==========================================================
+1.0     3415a1d R10   first release
+1.1     51dc468 R14   noise floor in the detection rule, as an ECO on release
+                      1.0's routed top (bits [20:16] of the configuration word)
+======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
 of the configuration word, which release 1.0 ignores, carry an exponent F,
 and a filled slot is a detection when its eigenvalue times 256 exceeds the
 factor times the larger of the noise estimate and 2^F (the interface
 specification, section 4.2). F = 0 gives release 1.0's rule. The trailer
-still reports the estimate itself. The change is made as an ECO on release
-1.0's routed top, and the partition is not touched.
-
-11.1 Sources
-------------
-
-Release 1.0's RTL, bench, model, vectors and layout scripts are kept as they
-are, so ``make`` still rebuilds release 1.0's database in
-``build/dunefield_prach``. The ECO's changes to the RTL, the model and its
-tests, the top testbench and its vectors are patches in ``eco/``, which
-``make eco-source`` applies in name order to a copy in ``build/eco/src``.
-The copy's design file, ``build/eco/design.json``, names the patched RTL and
-bench for the ECO's sign-off configuration, ``signoff/dunefield_prach_eco.toml``.
-
-The patched RTL carries F with the other fields of an occasion. The ingress
-router holds it in its pending and active fields and sends it beside the
-record, the upper spine stage carries it in five more data bits, and the
-detector keeps it in its two-entry record queue. When an occasion starts,
-the detector registers the exponent and whether the estimate lies below
-2^F. The estimate is settled by then and holds until the trailer, so the
-threshold's operand is a multiplexer behind those two registers. Release
-1.0's guard against a zero estimate stays behind the operand.
-
-11.2 Layout change
-------------------
-
-The logic that the ECO adds is written against release 1.0's registers in
-``eco/noise_floor_cells.sv`` and synthesized alone (``make eco-cells``). The
-script ``flow/dunefield_prach/eco.tcl`` (``make eco-layout``) reads release
-1.0's routed database and then works as follows.
-
-1. The pins that carry the noise estimate into the threshold's adder are
-   found by tracing each estimate bit through its buffers and keeping the
-   cells that reach only the threshold registers. They move to the floored
-   operand, and the trailer keeps the estimate.
-2. The added cells are placed at the mean of the start cells that they
-   connect to, and legalized with every start cell locked.
-3. Each new register joins the clock leaf net of the nearest register of
-   its unit, and is stitched into that register's scan chain ahead of it.
-4. Setup, hold and electrical repair run with every start cell and every
-   untouched net held.
-5. The nets whose pins changed are routed again incrementally, and the fill
-   is restored.
-
-The sign-off configuration holds the ECO to release 1.0's routed top by a
-frozen table (ports, pins, pin order, outline and the placement of every
-start cell) and by goals of no start cell moved or removed and a budget of
-added cells. Its equivalence checks compare the ECO's netlist with the
-patched RTL and with that RTL's own synthesis (``make eco-synth``).
-``make signoff`` rebuilds release 1.0, the ECO and both levels' sign-off
-runs from a clean checkout, and the own checks then run on release 1.0's
-top and on the ECO's. The figures of the ECO are in the run record R12.
-
-11.3 What the SoC sees
-----------------------
-
-The ports, their pins and budgets, the abstract and the supply are those of
-release 1.0. The Liberty views, netlist and parasitics of the top are
-written again from the ECO's layout. The spine's scan chains 2 and 3 hold
-the 36 new registers, so their lengths differ from release 1.0's (section
-7), and a test program for release 1.0 must be regenerated for them.
-
+still reports the estimate itself. At commit 51dc468 the change is an ECO
+stage on release 1.0's routed top, with its RTL, bench and vector changes
+kept as patches. The main line holds those changes in its own sources, so
+the top is synthesized and laid out with the noise floor from the start.
+The spine's scan chains 2 and 3 in release 1.1 hold the ECO's 36 registers
+(section 7), and a test program for release 1.0 must be regenerated for
+them.

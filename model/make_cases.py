@@ -57,7 +57,7 @@ def with_junk(rng, word):
     if kind == model.KIND_SAMPLE:
         return word | (rng.getrandbits(16) << 32)
     if kind == model.KIND_CONFIG:
-        return word | rng.getrandbits(22)
+        return word | (rng.getrandbits(1) << 21) | rng.getrandbits(16)
     if kind == model.KIND_END:
         return word | rng.getrandbits(62)
     return word
@@ -257,6 +257,102 @@ def case_unconfigured():
     return "occasions before any configuration word", words
 
 
+# ============================================================================
+# Noise floor
+# ============================================================================
+# The quiet occasion's estimate lies below 256, so the floor binds at F = 8.
+# There factor = E[1] puts slot 1 exactly on the tie (E[1] * 256 = factor *
+# 2^F), and factor = E[1] - 1 puts it one LSB above. The quiet occasion loads
+# all 64 antennas, so that an error in any antenna's path moves E[1] off the
+# tie.
+FLOOR_ROOT = 22
+
+
+def floor_config(factor, tag, floor):
+    return model.config_word(FLOOR_ROOT, ZONE_WIDTH, factor, tag, floor)
+
+
+def occasion_values(occasion):
+    block = model.Block()
+    for word in [END, floor_config(FACTOR, 0, 0)] + occasion + [END]:
+        block.accept(word)
+    result = block.log[-1]
+    return result["noise"], [e for e, used in zip(result["eigen"], result["filled"]) if used]
+
+
+def floor_samples(seed, noise, antennas=None, preambles=((200, 3, 2.0), (120, 7, 5.0))):
+    rng = random.Random(seed)
+    preambles = [(amplitude, ZONE_WIDTH, zone, delay) for amplitude, zone, delay in preambles]
+    return samples(rng, FLOOR_ROOT, antennas or spread_antennas(1), preambles, noise=noise)
+
+
+# Noise seeds are tried in turn until the estimate is a power of two
+def level_occasion():
+    for seed in range(1300, 1400):
+        occasion = floor_samples(seed, 25)
+        noise, values = occasion_values(occasion)
+        if noise > 1 and noise & (noise - 1) == 0 and noise <= 256:
+            floor = noise.bit_length() - 1
+            factor = values[1] << (8 - floor)
+            if factor < 1 << 16 and values[0] > values[1]:
+                return occasion, factor, floor
+    raise RuntimeError("no noise seed gives an estimate that is a power of two")
+
+
+def case_floor():
+    busy = floor_samples(1401, NOISE, preambles=((600, 3, 2.0), (360, 7, 5.0)))
+    noise, values = occasion_values(busy)
+    busy_floor = noise.bit_length() - 1
+    busy_factor = (values[1] * 256 - 1) // noise
+    if noise == 1 << busy_floor:
+        raise RuntimeError("busy occasion's estimate is a power of two")
+
+    level, level_factor, level_floor = level_occasion()
+
+    quiet = floor_samples(1402, 4, range(model.ANTENNAS), ((70, 3, 2.0), (42, 7, 5.0)))
+    noise, values = occasion_values(quiet)
+    if not (noise < 256 and values[1] < values[0] and values[1] < 1 << 16):
+        raise RuntimeError("quiet occasion does not suit the floor ties")
+    tie = values[1]
+
+    strong = floor_samples(1403, NOISE, spread_antennas(2), ((6000, 2, 1.0), (3000, 6, 4.0)))
+    _, values = occasion_values(strong)
+    strong_factor = (values[0] * 256 - 1) >> 31
+    if not (strong_factor > 0 and values[1] * 256 <= strong_factor << 31):
+        raise RuntimeError("strong occasion does not straddle the floor at F = 31")
+
+    words = [END]
+
+    # Floors below the estimate, just below and far below, with E[1] less
+    # than one factor LSB above the threshold. The weak candidates stand
+    # above the far floor, so the estimate alone must hold them back.
+    words += [floor_config(busy_factor, 0xC1, busy_floor)] + busy[:1] + [floor_config(busy_factor, 0xC2, 2)]
+    words += busy[1:] + [END] + busy + [END]
+    words += [floor_config(level_factor, 0xC3, level_floor)] + level + [END]
+
+    # Each configuration below is sent during the occasion before its own
+    words += [floor_config(tie, 0xC4, 8)] + quiet[:1] + [floor_config(tie - 1, 0xC5, 8)] + quiet[1:] + [END]
+    junk = with_junk(random.Random(1404), floor_config(strong_factor, 0xC6, 31))
+    words += quiet[:1] + [junk] + quiet[1:] + [END]
+    words += strong[:1] + [floor_config(tie, 0xC7, 0)] + strong[1:] + [END]
+    words += quiet[:1] + [floor_config(tie, 0xC8, 8)] + quiet[1:] + [END]
+    words += quiet[:1] + [floor_config(tie, 0xC9, 0)] + quiet[1:] + [END]
+
+    # Reset in the occasion of 0xC9, with the next one's configuration
+    # pending. The tail is discarded, configuration word and all, and the
+    # occasion after it is unconfigured.
+    words += quiet[:1] + [floor_config(tie, 0xD1, 8)]
+    reset_after = len(words) + len(quiet) // 2
+    tail = quiet[1:]
+    tail.insert(len(quiet) * 3 // 4, floor_config(tie, 0xD2, 0))
+    words += tail + [END]
+    words += quiet + [END]
+    words += [floor_config(tie, 0xD3, 8)] + quiet[:1] + [floor_config(tie, 0xD4, 0)] + quiet[1:] + [END]
+    words += quiet + [END]
+    return "noise floor below, at and above the estimate, ties, F = 31, per-occasion floors, " \
+           "a reset with a configuration pending", words, reset_after
+
+
 TOP_CASES = {
     "workload":     case_workload,
     "roots":        case_roots,
@@ -268,6 +364,7 @@ TOP_CASES = {
     "malformed":    case_malformed,
     "reset_tail":   case_reset_tail,
     "unconfigured": case_unconfigured,
+    "floor":        case_floor,
 }
 
 # ============================================================================
@@ -398,9 +495,11 @@ def hex_text(description, words, digits):
 def build_cases():
     files = {}
     for name, build in TOP_CASES.items():
-        description, words = build()
+        description, words, *reset_after = build()
         files[f"{name}.ingress.hex"] = hex_text(description, words, 16)
-        files[f"{name}.report.hex"] = hex_text(description, model.run_block(words), 8)
+        files[f"{name}.report.hex"] = hex_text(description, model.run_block(words, *reset_after), 8)
+        if reset_after:
+            files[f"{name}.reset.hex"] = hex_text(description, reset_after, 8)
     for name, build in PARTITION_CASES.items():
         description, events = build()
         power, eigen = model.run_partition(events)

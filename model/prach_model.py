@@ -291,8 +291,10 @@ def short_float(x, mantissa_bits):
     return (length << mantissa_bits) | mantissa
 
 
-def is_detection(eigenvalue, factor, noise):
-    return eigenvalue * 256 > factor * max(noise, 1)
+# F floors the noise term at 2^F. Release 1.0 ignores bits [20:16] of the
+# configuration word and floors it at one LSB, which is F = 0.
+def is_detection(eigenvalue, factor, noise, floor=0):
+    return eigenvalue * 256 > factor * max(noise, 1 << floor)
 
 
 def detection_word(zone, advance, eigenvalue):
@@ -323,8 +325,9 @@ def sample_word(antenna, k, re, im):
             | ((re & 0xFFFF) << 16) | (im & 0xFFFF))
 
 
-def config_word(root, zone_width, factor, tag):
-    return (KIND_CONFIG << 62) | (root << 54) | (zone_width << 46) | (factor << 30) | (tag << 22)
+def config_word(root, zone_width, factor, tag, floor=0):
+    return ((KIND_CONFIG << 62) | (root << 54) | (zone_width << 46) | (factor << 30) | (tag << 22)
+            | (floor << 16))
 
 
 def end_word():
@@ -348,7 +351,7 @@ def decode_ingress(word):
         zone_width = (word >> 46) & 0xFF
         if root == 0 or root >= BINS or zone_width >= BINS:
             return ("malformed",)
-        return ("config", root, zone_width, (word >> 30) & 0xFFFF, (word >> 22) & 0xFF)
+        return ("config", root, zone_width, (word >> 30) & 0xFFFF, (word >> 22) & 0xFF, (word >> 16) & 0x1F)
     if kind == KIND_END:
         return ("end",)
     return ("malformed",)
@@ -495,15 +498,16 @@ class Block:
 
         reports = []
         if self.setting:
-            _, zone_width, factor, tag = self.setting
+            _, zone_width, factor, tag, floor = self.setting
             for n, used, value in zip(bins, filled, eigen):
-                if used and is_detection(value, factor, noise):
+                if used and is_detection(value, factor, noise, floor):
                     zone, advance = zone_and_advance(n, zone_width)
                     reports.append(detection_word(zone, advance, value))
         else:
             tag = 0
 
-        # An unconfigured trailer still carries the noise of its root 1 profiles
+        # An unconfigured trailer still carries the noise of its root 1 profiles,
+        # and every trailer the estimate itself, never the floor
         reports.append(trailer_word(self.setting is None, tag, len(reports), self.dropped, noise))
 
         self.log.append({"power": power, "bins": bins, "filled": filled,
@@ -513,11 +517,15 @@ class Block:
         return reports
 
 
-def run_block(words):
+# A reset after word reset_after loses the occasion then open. Earlier
+# occasions keep their reports, so a testbench takes them before the reset.
+def run_block(words, reset_after=None):
     block = Block()
     reports = []
-    for word in words:
+    for index, word in enumerate(words):
         reports += block.accept(word)
+        if index == reset_after:
+            block.reset()
     return reports
 
 

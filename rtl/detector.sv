@@ -8,6 +8,7 @@ module detector (
 
     input  logic            record_push,
     input  logic [37:0]     record_data,
+    input  logic [4:0]      record_floor,
     output logic            record_pop,
 
     input  logic            total_valid,
@@ -42,6 +43,7 @@ module detector (
     logic             read_pointer;
     logic [1:0]       record_count;
     logic [37:0]      head;
+    logic [1:0][4:0]  floors;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -66,6 +68,7 @@ module detector (
     always_ff @(posedge clk) begin
         if (record_push) begin
             records[write_pointer] <= record_data;
+            floors[write_pointer]  <= record_floor;
         end
     end
 
@@ -111,6 +114,10 @@ module detector (
     logic        configured;
     logic [7:0]  tag;
     logic [15:0] factor;
+    logic [4:0]  floor_exponent;
+    logic        floor_binds;
+    logic [38:0] floor_value;
+    logic [38:0] floored;
     logic [7:0]  zone_width;
     logic [4:0]  dropped;
     logic [3:0]  multiply_count;
@@ -123,11 +130,17 @@ module detector (
     logic        start_occasion;
 
     assign start_occasion = state == IDLE && record_count != 2'd0 && beats == 4'd8 && noise_ready;
-    assign noise_floor    = noise == 39'd0 ? 39'd1 : noise;
+    assign floor_value    = 39'd1 << floor_exponent;
+    assign floored        = floor_binds ? floor_value : noise;
+    assign noise_floor    = floored == 39'd0 ? 39'd1 : floored;
 
+    // The estimate is settled once an occasion starts and holds until its
+    // trailer, so the floor's comparison is registered with the exponent.
     always_ff @(posedge clk) begin
         if (start_occasion) begin
             {configured, tag, factor, zone_width, dropped} <= head;
+            floor_exponent <= floors[read_pointer];
+            floor_binds    <= noise < 39'd1 << floors[read_pointer];
         end else if (state == MULTIPLY) begin
             factor <= {factor[14:0], 1'b0};
         end

@@ -67,6 +67,7 @@ module dunefield_prach (
     logic        issue_end;
     logic        issue_record_push;
     logic [37:0] issue_record;
+    logic [4:0]  issue_floor;
     logic        issue_reserve;
     logic [7:0]  router_free;
     logic        router_space;
@@ -91,6 +92,7 @@ module dunefield_prach (
         .occasion_end  (issue_end),
         .record_push   (issue_record_push),
         .record_data   (issue_record),
+        .record_floor  (issue_floor),
         .report_reserve(issue_reserve)
     );
 
@@ -107,18 +109,19 @@ module dunefield_prach (
     logic        upper_end;
     logic        upper_record_push;
     logic [37:0] upper_record;
+    logic [4:0]  upper_floor;
     logic        upper_reserve;
 
     spine_register #(
         .CONTROL_WIDTH(5),
-        .DATA_WIDTH   (92)
+        .DATA_WIDTH   (97)
     ) u_upper_forward (
         .clk        (core_clk),
         .rst_n      (upper_rst_n),
         .control_in ({issue_sample_valid, issue_start, issue_end, issue_record_push, issue_reserve}),
-        .data_in    ({issue_antenna, issue_bin, issue_data, issue_root, issue_record}),
+        .data_in    ({issue_floor, issue_antenna, issue_bin, issue_data, issue_root, issue_record}),
         .control_out({upper_sample_valid, upper_start, upper_end, upper_record_push, upper_reserve}),
-        .data_out   ({upper_antenna, upper_bin, upper_data, upper_root, upper_record})
+        .data_out   ({upper_floor, upper_antenna, upper_bin, upper_data, upper_root, upper_record})
     );
 
     logic [7:0] centre_free;
@@ -474,6 +477,7 @@ module dunefield_prach (
         .rst_n       (centre_rst_n),
         .record_push (upper_record_push),
         .record_data (upper_record),
+        .record_floor(upper_floor),
         .record_pop  (detector_pop),
         .total_valid (total_valid),
         .total_data  (total_data),

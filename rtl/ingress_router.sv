@@ -24,6 +24,7 @@ module ingress_router (
     output logic        occasion_end,
     output logic        record_push,
     output logic [37:0] record_data,
+    output logic [4:0]  record_floor,
     output logic        report_reserve
 );
 
@@ -61,10 +62,12 @@ module ingress_router (
     logic [7:0]  pending_zone;
     logic [15:0] pending_factor;
     logic [7:0]  pending_tag;
+    logic [4:0]  pending_floor;
     logic        configured;
     logic [7:0]  active_root;
     logic [7:0]  active_zone;
     logic [15:0] active_factor;
+    logic [4:0]  active_floor;
     logic [7:0]  active_tag;
     logic [4:0]  dropped;
 
@@ -256,6 +259,7 @@ module ingress_router (
             pending_zone   <= word[53:46];
             pending_factor <= word[45:30];
             pending_tag    <= word[29:22];
+            pending_floor  <= word[20:16];
         end
     end
 
@@ -274,6 +278,7 @@ module ingress_router (
             active_zone   <= pending_zone;
             active_factor <= pending_factor;
             active_tag    <= pending_tag;
+            active_floor  <= pending_floor;
         end
     end
 
@@ -319,6 +324,11 @@ module ingress_router (
     // Record: configured, tag, factor, zone width, dropped count
     always_ff @(posedge clk) begin
         record_data <= {configured, configured ? active_tag : 8'd0, active_factor, active_zone, dropped};
+    end
+
+    // Noise floor exponent, beside the record
+    always_ff @(posedge clk) begin
+        record_floor <= active_floor;
     end
 
 endmodule

@@ -40,7 +40,7 @@ CHECKS_RUN    ?= R08
 CHECKS_DOCS   ?= $(if $(and $(call checks_signed,$(PARTITION)),$(call checks_signed,$(TOP))),doc)
 checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_RUN)")
 
-.PHONY: checks checks-levels check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
+.PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
         check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
         check-partition-clocks check-hold check-cells
 
@@ -50,19 +50,9 @@ define newline
 endef
 
 # Run with make -k, so that one failure does not hide the other verdicts.
-# checks judges release 1.0's top and then the noise-floor ECO's, whose
-# sign-off layouts give the tables in doc/.
 CHECKS_DESIGN ?= design.json
-CHECKS_ECO    ?= $(BUILD)/checks_eco
 
-checks:
-	status=0; \
-	$(MAKE) -k checks-levels CHECKS_DOCS= || status=1; \
-	$(MAKE) -k checks-levels CHECKS_LAYOUT_$(TOP)=signoff CHECKS_SIGNOFF_$(TOP)=$(BUILD)/signoff/$(TOP)_eco_full \
-	    CHECKS_DIR=$(CHECKS_ECO) CHECKS_DESIGN=$(BUILD)/eco/design.json || status=1; \
-	exit $$status
-
-checks-levels: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
+checks: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
         check-partition-clocks check-hold check-cells
 
 # ============================================================================

@@ -257,6 +257,125 @@ def test_full_scale_does_not_wrap():
 
 
 # ============================================================================
+# Noise floor
+# ============================================================================
+
+
+def test_floor_field():
+    word = model.config_word(22, 13, 1024, 0x5A, 31)
+    assert word == model.config_word(22, 13, 1024, 0x5A) | 0x1F << 16
+    assert model.decode_ingress(word) == ("config", 22, 13, 1024, 0x5A, 31)
+    assert model.decode_ingress(word | 1 << 21 | 0xFFFF) == model.decode_ingress(word)
+    assert model.decode_ingress(model.config_word(22, 13, 1024, 0x5A, 9))[5] == 9
+
+
+@pytest.mark.parametrize("noise", [0, 1, 2, 777, (1 << 38) - 1])
+def test_floor_zero_is_release_rule(noise):
+    for factor in (0, 1, 255, 1024, 65535):
+        threshold = factor * max(noise, 1)
+        for eigenvalue in {0, 1, threshold // 256, threshold // 256 + 1, (1 << 39) - 1}:
+            assert model.is_detection(eigenvalue, factor, noise, 0) == (eigenvalue * 256 > threshold)
+
+
+def test_floor_ties():
+    # the floor binds: a tie is no detection, one LSB above is one
+    assert not model.is_detection(4096, 256, 700, 12)
+    assert model.is_detection(4097, 256, 700, 12)
+
+    # the estimate binds
+    assert not model.is_detection(700, 256, 700, 9)
+    assert model.is_detection(701, 256, 700, 9)
+    assert not model.is_detection(600, 256, 700, 9)
+
+    # floor equal to the estimate
+    assert not model.is_detection(512, 256, 512, 9)
+    assert model.is_detection(513, 256, 512, 9)
+
+    # largest floor
+    assert not model.is_detection(1 << 31, 256, 700, 31)
+    assert model.is_detection((1 << 31) + 1, 256, 700, 31)
+    assert model.is_detection(1 << 31, 255, 700, 31)
+
+
+def floor_occasion(seed):
+    rng = random.Random(seed)
+    occasion = make_cases.samples(rng, 22, EIGHT, [(200, 13, 3, 2.0), (120, 13, 7, 5.0)], noise=12)
+    block, _ = run([END, model.config_word(22, 13, 1024, 0)] + occasion + [END])
+    log = block.log[0]
+    assert log["noise"] < 1 << 8
+    return occasion, sorted((e for e, used in zip(log["eigen"], log["filled"]) if used), reverse=True)
+
+
+def test_floor_per_occasion():
+    occasion, values = floor_occasion(56)
+    tie = values[1]
+    high = model.config_word(22, 13, tie, 0x01, 8)
+    low = model.config_word(22, 13, tie, 0x02, 0)
+    words = [END, high] + occasion[:1] + [low] + occasion[1:] + [END]
+    words += occasion[:1] + [model.config_word(22, 13, tie, 0x03, 8)] + occasion[1:] + [END]
+    words += occasion + [END]
+    _, reports = run(words)
+    assert [(t["tag"], t["count"]) for t in trailers(reports)] == [(1, 1), (2, 2), (3, 1)]
+
+
+def test_floor_cleared_by_reset():
+    occasion, values = floor_occasion(57)
+    tie = values[1]
+    words = [END, model.config_word(22, 13, tie, 0x01, 8)] + occasion[:1]
+    words += [model.config_word(22, 13, tie, 0x02, 31)] + occasion[1:100]
+    reset_after = len(words) - 1
+    words += occasion[100:] + [END] + occasion + [END]
+    words += [model.config_word(22, 13, tie, 0x03, 0)] + occasion + [END]
+    reports = [model.decode_report(word) for word in model.run_block(words, reset_after)]
+    assert [(t["tag"], t["count"], t["unconfigured"]) for t in trailers(reports)] == [(0, 0, 1), (3, 2, 0)]
+
+
+def test_trailer_reports_estimate_not_floor():
+    occasion, values = floor_occasion(58)
+    block, reports = run([END, model.config_word(22, 13, values[1], 1, 31)] + occasion + [END])
+    noise = block.log[0]["noise"]
+    assert noise < 1 << 31
+    assert reports[-1]["noise"] == model.short_float(noise, model.NOISE_MANTISSA)
+    assert reports[-1]["count"] == 0
+
+
+def test_floor_case_corners():
+    _, words, reset_after = make_cases.case_floor()
+    block = model.Block()
+    logs = []
+    for index, word in enumerate(words):
+        block.accept(word)
+        if index == reset_after:
+            logs += block.log
+            block.reset()
+    logs += block.log
+    corners = {"below": 0, "equal": 0, "tie": 0, "above": 0, "largest": 0}
+    for log in logs:
+        if log["setting"] is None:
+            continue
+        factor, floor = log["setting"][2], log["setting"][4]
+        values = [e for e, used in zip(log["eigen"], log["filled"]) if used]
+        if 1 << floor < log["noise"] and any(0 < e * 256 - factor * log["noise"] <= log["noise"] for e in values):
+            corners["below"] += 1
+        if 1 << floor == log["noise"] and any(e * 256 == factor << floor for e in values):
+            corners["equal"] += 1
+        if 1 << floor > log["noise"] and any(e * 256 == factor << floor for e in values):
+            corners["tie"] += 1
+        if 1 << floor > log["noise"] and any(e * 256 == (factor << floor) + 256 for e in values):
+            corners["above"] += 1
+        if floor == 31 and any(e * 256 > factor << floor for e in values):
+            corners["largest"] += 1
+    assert all(corners.values()), corners
+
+
+def test_release_cases_leave_floor_clear():
+    for name, build in make_cases.TOP_CASES.items():
+        if name != "floor":
+            configs = [word for word in build()[1] if word >> 62 == model.KIND_CONFIG]
+            assert all((word >> 16) & 0x1F == 0 for word in configs), name
+
+
+# ============================================================================
 # Router
 # ============================================================================
 

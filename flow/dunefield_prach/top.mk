@@ -63,7 +63,7 @@ top-signoff-layout: top-final memory-views
 # The straps' first centres follow the M8 and M9 mesh offset of the grid.
 BUMP_ARGS := --die 311.202 581.04 --pitch 40 --pad 16 --bump VDD=20,20 VSS=40,40 \
              --strap VDD=6 VSS=2 --strap-pitch 8 --strap-width 1.6 --points 3 --point-step 5 \
-             --config $(SIGNOFF_$(TOP)) signoff/$(TOP)_eco.toml
+             --config $(SIGNOFF_$(TOP))
 
 .PHONY: bump-sources check-bump-sources
 bump-sources:

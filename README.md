@@ -21,37 +21,33 @@ spine, registers are white, other logic cells grey and signal wires coloured
 by layer. The noise-floor ECO of release 1.1 adds 307 cells in the spine
 (`runs/images/r12_eco_cells.png`).
 
-**Release 1.1, not signed off.** Release 1.1 adds a configured noise floor
-to the detection rule: bits [20:16] of the configuration word, which release
-1.0 ignores, give an exponent F, and a slot is a detection when
+**Main line: release 1.1's function, toward release 2.0.** Release 1.1
+added a configured noise floor to the detection rule: bits [20:16] of the
+configuration word give an exponent F, and a slot is a detection when
 `E[c] * 256 > factor * max(noise, 2^F)` (the interface specification,
-section 4.2). The change is an ECO on release 1.0's routed top, with its RTL,
-model, bench and vector changes as patches in `eco/`, its own layout script
-and its own sign-off configuration (the integration notes, section 11). The
-partition is unchanged. Release 1.1 is commit 51dc468, built and judged from
-a clean clone with an empty build folder in run R14 (`runs/r14_release.rst`):
-`make signoff` in its steps, `make -k checks`, `make handoff` and the release
-runs of all three configurations.
+section 4.2). Release 1.1 made that change as an ECO on release 1.0's routed
+top. The main line now holds it in its own RTL, model, benches and vectors,
+and lays out the top with it from synthesis. Release 2.0 takes back area
+toward the specification's cell estimates with the function and ports of
+release 1.1 unchanged, and is not yet built. No release is signed off.
 
-Closed in release 1.1: the noise-floor ECO (307 cells added, none moved,
-removed or resized, 464 nets rerouted), its tests and its own sign-off
-configuration with a frozen table and goals; the layout picture without the
-supply mesh; the clock's arrival at each partition's first clock pin,
-measured in flat timing (`doc/clock_arrival.rst`); the own checks on the
-ECO's layout, all passing. Open: the partition's mutants (25 of 30 against
-26), whose five survivors the sign-off's proof left undecided in five
-attempts and which the benches, kept as they are, do not catch. So the
-partition's whole run ends SIGNOFF OPEN with 27 checks passed, the whole
-runs of release 1.0's top and of the ECO end SIGNOFF OPEN on their levels
-check alone (28 and 29 checks passed), and the release runs fail on those
-items: the partition's on mutants (27 passed), the ECO's (30 passed) and
-release 1.0's top's (29 passed) on levels.
+## Releases
+
+Each release is rebuilt from its own commit in a clean checkout with an
+empty build folder by `make signoff`, `make -k checks` and `make handoff`,
+and was judged by the run named in the following table.
+
+| Release | Commit | Run | Change | Verdict |
+|---|---|---|---|---|
+| 1.0 | 3415a1d | R10 | first release | not signed off: partition mutants |
+| 1.1 | 51dc468 | R14 (`runs/r14_release.rst`) | noise floor in the detection rule, an ECO on release 1.0's routed top with its RTL and bench changes as patches | not signed off: partition mutants 25 of 30 |
 
 ## Targets and results
 
 The targets of the specification are given against the measured results of
-run R14 at commit 51dc468 in the following table (records in `runs/`). The
-top's figures are the ECO's, whose layout release 1.1 hands off.
+release 1.1, run R14 at commit 51dc468, in the following table (records in
+`runs/`). The top's figures are the ECO's, whose layout release 1.1 hands
+off.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -76,8 +72,8 @@ top's figures are the ECO's, whose layout release 1.1 hands off.
 | Pass-through depth | exactly 3 stages | 3 on the ECO's sign-off netlist |
 | Scan shift, every chain (ECO) | all 36 | pass, 1,570 to 1,815 flops |
 
-RTL freeze is declared at commit 0b040e5 (see `runs/README.rst`); release
-1.1 changes the RTL only through `eco/rtl.patch`. The hand-off views, their
+Release 1.0's RTL freeze is declared at commit 0b040e5 (see
+`runs/README.rst`). The hand-off views, their
 manifest and the integration notes are described in `doc/integration.rst`.
 
 ## Open items
@@ -132,14 +128,13 @@ The test command is `.ci/run`, which installs the Python packages and runs
 `make -j 3 ci`: the model tests, the benches, mutants and coverage at both
 levels under the sign-off command, the partition's flow through global
 placement with its floorplan check, its equivalence proof and early
-sign-off, the top's early sign-off on its synthesized netlist, the ECO's
-design and bench checks on the patched copy, and the check that the top's
+sign-off, the top's early sign-off on its synthesized netlist, and the check that the top's
 bump feed points match the bump array. The two levels' sign-off runs and the
 layout chain go side by side; a clean clone of commit 51dc468 passed it in
 565 s on an otherwise idle machine (run R14). `make signoff` builds every
-level from a clean checkout to GDS, the ECO included, runs the sign-off
-command on the partition, the top and the ECO, and runs the project's own
-checks on release 1.0's top and on the ECO's (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
+level from a clean checkout to GDS, runs the sign-off command on the
+partition and the top, and runs the project's own checks on both levels'
+sign-off layouts (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
 `build/handoff/`, starting a whole sign-off run only where its outputs are
 missing. `build/`
 should be a link to a scratch folder.
