@@ -7,7 +7,6 @@
 # ----------------------------------------------------------------------------
 SYNTH          = gatesyn tools/synth.tcl
 REFERENCE      = gatesyn ref
-ECO_CELLS_SYNTH = gatesyn tools/eco_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Layout
