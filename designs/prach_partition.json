@@ -48,7 +48,12 @@
       "+test=overlap",
       "+test=quadrature",
       "+test=reset +reset_after_end=3000",
-      "+test=reset +reset_after_candidates=4000"
+      "+test=reset +reset_after_candidates=4000",
+      "+test=limit_power +reset_after_end=8350",
+      "+test=limit_stream +reset_after_end=9800",
+      "+test=limit_covariance +reset_after_candidates=500",
+      "+test=limit_eigen +reset_after_candidates=5500",
+      "+test=limit_late +reset_after_candidates=9880"
     ],
     "timescale": "1ns/1ps"
   },

@@ -472,13 +472,289 @@ def part_reset():
     return "occasion cut by a reset, then a smaller one on another root", events
 
 
+# ============================================================================
+# Partition limit cases
+# ============================================================================
+
+
+# Per-stage count of saturated butterfly outputs
+def ifft_saturations(memory):
+    x_re = [word[0] for word in memory]
+    x_im = [word[1] for word in memory]
+    counts = []
+    for stage in range(8):
+        span = 128 >> stage
+        count = 0
+        for group in range(0, model.PROFILE_BINS, 2 * span):
+            for q in range(span):
+                top = group + q
+                bottom = top + span
+                e = q << stage
+                d_re = x_re[top] - x_re[bottom]
+                d_im = x_im[top] - x_im[bottom]
+                x_re[top] = (x_re[top] + x_re[bottom] + 1) >> 1
+                x_im[top] = (x_im[top] + x_im[bottom] + 1) >> 1
+                pr = (d_re * model.TW_COS[e] - d_im * model.TW_SIN[e] + (1 << 15)) >> 16
+                pi = (d_re * model.TW_SIN[e] + d_im * model.TW_COS[e] + (1 << 15)) >> 16
+                x_re[bottom] = model.sat16(pr)
+                x_im[bottom] = model.sat16(pi)
+                count += (x_re[bottom] != pr) + (x_im[bottom] != pi)
+        counts.append(count)
+    return counts
+
+
+# Normalization lengths of the seven products, then the quotient's terms
+def power_method_terms(r_re, r_im, start=None):
+    size = len(r_re)
+    diagonal = [r_re[i][i] for i in range(size)]
+    if start is None:
+        start = diagonal.index(max(diagonal))
+    v_re = [0] * size
+    v_im = [0] * size
+    v_re[start] = 1 << 14
+    lengths = []
+    for _ in range(model.POWER_STEPS - 1):
+        w_re, w_im = model.matrix_vector(r_re, r_im, v_re, v_im)
+        lengths.append(max(model.magnitude_bits(x) for x in w_re + w_im))
+        v_re, v_im = model.normalize(w_re, w_im)
+    w_re, w_im = model.matrix_vector(r_re, r_im, v_re, v_im)
+    numerator = sum(v_re[i] * w_re[i] + v_im[i] * w_im[i] for i in range(size))
+    denominator = sum(v_re[i] * v_re[i] + v_im[i] * v_im[i] for i in range(size))
+    return lengths, numerator, denominator
+
+
+def quotient(numerator, denominator):
+    if denominator == 0 or numerator <= 0:
+        return 0
+    return min(numerator // denominator, model.EIGEN_MAX)
+
+
+# Windows grouped by the corner of the power method that they reach
+def window_corners(memories):
+    corners = {}
+    for n in range(model.PROFILE_BINS):
+        r_re, r_im = model.covariance(memories, n)
+        lengths, numerator, denominator = power_method_terms(r_re, r_im)
+        eigenvalue = quotient(numerator, denominator)
+        diagonal = [r_re[i][i] for i in range(len(r_re))]
+        tied = [i for i, x in enumerate(diagonal) if x == max(diagonal)]
+        found = []
+        if denominator == 0 and (any(map(any, r_re)) or any(map(any, r_im))):
+            found.append("zero denominator")
+        if denominator > 0 and numerator <= 0:
+            found.append("numerator not positive")
+        if eigenvalue > 0 and min(lengths) < 15:
+            found.append("left shift")
+        if eigenvalue > 0 and 15 in lengths:
+            found.append("length 15")
+        if eigenvalue > 0 and 16 in lengths:
+            found.append("length 16")
+        if len(tied) > 1 and max(diagonal) > 0 and quotient(*power_method_terms(r_re, r_im, tied[-1])[1:]) != eigenvalue:
+            found.append("diagonal tie")
+        for corner in found:
+            corners.setdefault(corner, []).append(n)
+    return corners
+
+
+def loaded_partition(root, entries):
+    partition = model.Partition()
+    partition.start(root)
+    for entry in entries:
+        partition.sample(*entry)
+    return partition
+
+
+# Edge points of the input square around a direction, and its corners
+def edge_points(angle):
+    c = math.cos(angle)
+    s = math.sin(angle)
+    scale = 32767 / max(abs(c), abs(s))
+    points = {(32767, 32767), (32767, -32768), (-32768, 32767), (-32768, -32768)}
+    for step_re in (-600, 0, 600):
+        for step_im in (-600, 0, 600):
+            points.add((model.sat16(round(c * scale) + step_re), model.sat16(round(s * scale) + step_im)))
+    return sorted(points)
+
+
+# The input whose loaded value reaches furthest along a direction
+def furthest_sample(phase, direction):
+    def reach(point):
+        re, im = model.load_sample(phase, *point)
+        return re * math.cos(direction) + im * math.sin(direction)
+    return max(edge_points(direction + 2 * math.pi * phase / model.BINS), key=reach)
+
+
+# Every antenna carries the strongest tone that lands on profile bin n
+def tone_entries(root, n, turns):
+    phases = model.reference_phases(root)
+    entries = []
+    for antenna, turn in enumerate(turns):
+        for k in range(model.BINS):
+            direction = turn - 2 * math.pi * k * n / model.PROFILE_BINS
+            entries.append((antenna, k, *furthest_sample(phases[k], direction)))
+    return entries
+
+
+# Inputs whose product before saturation is exactly the limit or one past it
+def loader_limit_sample(phase, imaginary, target):
+    c = model.ROOT_COS[phase]
+    s = model.ROOT_SIN[phase]
+    across, along = (-s, c) if imaginary else (c, s)
+    low = target * (1 << 15) - (1 << 14)
+    high = low + (1 << 15) - 1
+    if along == 0:
+        return None
+    for re in range(32767, -32769, -251):
+        bounds = sorted(((low - re * across) / along, (high - re * across) / along))
+        im = math.ceil(bounds[0])
+        if im <= bounds[1] and -32768 <= im <= 32767:
+            return re, im
+    return None
+
+
+LOADER_LIMITS = [(False, 32767), (False, 32768), (True, -32768), (True, -32769),
+                 (False, -32768), (False, -32769), (True, 32767), (True, 32768)]
+
+
+def first_stage_saturations(a, b, q):
+    d_re = a[0] - b[0]
+    d_im = a[1] - b[1]
+    pr = (d_re * model.TW_COS[q] - d_im * model.TW_SIN[q] + (1 << 15)) >> 16
+    pi = (d_re * model.TW_SIN[q] + d_im * model.TW_COS[q] + (1 << 15)) >> 16
+    return (model.sat16(pr) != pr) + (model.sat16(pi) != pi)
+
+
+# Bins 0 to 10 and 128 to 138 meet in the first IFFT stage, where opposite
+# corners saturate the difference branch. The other bins carry the root
+# multiply's limits.
+def saturating_entries(rng, root):
+    phases = model.reference_phases(root)
+    points = sorted({point for i in range(16) for point in edge_points(2 * math.pi * i / 16)})
+    pairs = []
+    for q in range(11):
+        tops = [(point, model.load_sample(phases[q], *point)) for point in points]
+        bottoms = [(point, model.load_sample(phases[q + 128], *point)) for point in points]
+        scored = [(first_stage_saturations(a_value, b_value, q), a, b) for a, a_value in tops for b, b_value in bottoms]
+        most = max(count for count, _, _ in scored)
+        pairs.append([(a, b) for count, a, b in scored if count == most and most > 0])
+
+    entries = []
+    for antenna in range(model.LOCAL_ANTENNAS):
+        for q, choices in enumerate(pairs):
+            if choices:
+                a, b = rng.choice(choices)
+                entries += [(antenna, q, *a), (antenna, q + 128, *b)]
+        for k in range(11, 128):
+            limit = loader_limit_sample(phases[k], *LOADER_LIMITS[(k + antenna) % len(LOADER_LIMITS)])
+            if limit:
+                entries.append((antenna, k, *limit))
+    rng.shuffle(entries)
+    return entries
+
+
+# Sparse small samples leave windows of a few LSB. Seeds are tried in turn
+# until every wanted corner of the power method has a window, and each
+# corner then takes one slot.
+def quiet_occasion(root, first_seed, wanted, scale, per_antenna):
+    for seed in range(first_seed, first_seed + 200):
+        rng = random.Random(seed)
+        entries = [(antenna, k, rng.randint(-scale, scale), rng.randint(-scale, scale))
+                   for antenna in range(model.LOCAL_ANTENNAS) for k in rng.sample(range(model.BINS), per_antenna)]
+        partition = loaded_partition(root, entries)
+        partition.end()
+        corners = window_corners(partition.memories)
+        if all(corner in corners for corner in wanted):
+            bins = []
+            for corner in wanted:
+                bins.append(next((n for n in corners[corner] if n not in bins), corners[corner][0]))
+            spare = [n for corner in sorted(corners) for n in corners[corner] if n not in bins]
+            bins += spare[:model.SLOTS - len(bins)]
+            return entries, bins + [0] * (model.SLOTS - len(bins))
+    raise RuntimeError(f"no seed reaches {wanted}")
+
+
+SMALL_CORNERS = ["zero denominator", "numerator not positive", "left shift", "length 15", "length 16"]
+TIE_CORNERS   = ["diagonal tie"]
+
+
+# The strongest tone keeps the power near its largest reachable value and
+# the normalization at its largest shifts
+def tone_occasion(root, n, bins, seed):
+    rng = random.Random(seed)
+    turns = [2 * math.pi * rng.random() for _ in range(model.LOCAL_ANTENNAS)]
+    entries = tone_entries(root, n, turns)
+    rng.shuffle(entries)
+    if max(loaded_partition(root, entries).end()).bit_length() < 32:
+        raise RuntimeError(f"tone on bin {n} leaves bit 31 of the power clear")
+    return partition_occasion(root, entries, bins)
+
+
+def saturating_occasion(root, seed):
+    entries = saturating_entries(random.Random(seed), root)
+    if not all(ifft_saturations(memory)[0] for memory in loaded_partition(root, entries).memories):
+        raise RuntimeError(f"root {root} leaves an antenna without a saturated first stage")
+    return partition_occasion(root, entries)
+
+
+def quiet_limits_occasion(root, seed, wanted, scale, per_antenna):
+    entries, bins = quiet_occasion(root, seed, wanted, scale, per_antenna)
+    return partition_occasion(root, entries, bins)
+
+
+# The first occasion of each case is the one that the reset cuts, so the
+# limits that must be judged come after it
+def part_limit_power():
+    events = tone_occasion(22, 254, None, 401)
+    events += saturating_occasion(22, 402)
+    events += tone_occasion(97, 1, [1, 0, 255, 2, 254, 1, 0, 0], 403)
+    return "a cut occasion, then the root multiply and first IFFT stage saturating, " \
+           "and the strongest tone with windows across bin 0", events
+
+
+def part_limit_stream():
+    events = saturating_occasion(61, 411)
+    events += quiet_limits_occasion(61, 1000, SMALL_CORNERS, 200, 2)
+    events += tone_occasion(61, 128, [128, 129, 127, 130, 126, 0, 0, 0], 412)
+    return "a cut occasion, then small windows at every corner of the power method, " \
+           "and the strongest tone on five neighbouring windows", events
+
+
+def part_limit_covariance():
+    events = tone_occasion(138, 3, None, 421)
+    events += quiet_limits_occasion(138, 2000, TIE_CORNERS, 600, 4)
+    events += saturating_occasion(138, 422)
+    return "a cut occasion, then tied diagonals, and saturation", events
+
+
+def part_limit_eigen():
+    events = tone_occasion(5, 200, None, 431)
+    events += tone_occasion(5, 255, [255, 254, 0, 253, 1, 2, 252, 3], 432)
+    events += quiet_limits_occasion(5, 3000, SMALL_CORNERS, 100, 4)
+    return "a cut occasion, then the strongest tone on windows across bin 0, " \
+           "and small windows at every corner of the power method", events
+
+
+def part_limit_late():
+    events = saturating_occasion(33, 441)
+    events += quiet_limits_occasion(33, 4000, TIE_CORNERS, 600, 4)
+    events += tone_occasion(33, 64, [64, 64, 65, 63, 0, 0, 0, 0], 442)
+    events += saturating_occasion(33, 443)
+    return "a cut occasion, then tied diagonals, a repeated slot and empty ones, " \
+           "and saturation", events
+
+
 PARTITION_CASES = {
-    "basic":      part_basic,
-    "full":       part_full,
-    "silent":     part_silent,
-    "overlap":    part_overlap,
-    "quadrature": part_quadrature,
-    "reset":      part_reset,
+    "basic":            part_basic,
+    "full":             part_full,
+    "silent":           part_silent,
+    "overlap":          part_overlap,
+    "quadrature":       part_quadrature,
+    "reset":            part_reset,
+    "limit_power":      part_limit_power,
+    "limit_stream":     part_limit_stream,
+    "limit_covariance": part_limit_covariance,
+    "limit_eigen":      part_limit_eigen,
+    "limit_late":       part_limit_late,
 }
 
 # ============================================================================
