@@ -12,7 +12,10 @@ the partition boundary and the corners, the clock and power plans, and the
 design's own hazards. Only faults shown by a failing case were kept. Each
 was then fixed in the specification or the interface specification, or its
 reason for no fix was written down. Rows R1 to R13 come from the first review
-and rows S1 to S6 from a second review of the fixed specification.
+and rows S1 to S6 from a second review of the fixed specification. Rows P1 to
+P9 (partition) and T1 to T8 (top level and boundary) come from the review of
+release 2.0's area plan (the specification, section 2.1), made in the same
+way on the requirements and the plan alone before its RTL was merged.
 
 Each row names the bench run (``+test=NAME`` of the top testbench), the model
 test in ``tests/test_model.py`` or the flow result that covers it. A run
@@ -225,3 +228,160 @@ following table.
        partitions (interface specification, section 4.1).
      - test_configuration_applies_to_next_opening, bench runs configs and
        early_words
+   * - P1
+     - The covariance engine read each bin vector once and took its
+       operands from the profile memories' read data for 36 cycles, as if a
+       memory kept its read data while not enabled. The kit's own model of
+       fakeram7_256x32 makes the read data unknown after every cycle
+       without a read, so from the second step of each vector every
+       covariance entry and every eigenvalue would be unknown.
+     - serious
+     - The eight memories read the vector's bin in every cycle of its 36
+       steps. The project's memory model now makes the read data unknown
+       after a cycle without a read, as the kit's does (interface
+       specification, section 8).
+     - every partition and top bench run: with the corrected model and the
+       earlier engine all twelve partition runs fail (run R15)
+   * - P2
+     - The plan gave the loader's logarithm sums modulo 69. For root 1 and
+       bin 5 that gives phase 10 instead of 15, about half of all bins are
+       wrong, and the sine's sign is lost at the fold.
+     - moderate
+     - The sums are modulo 138, a logarithm of 69 or more stands for the
+       negated residue, and the phase table is folded at 69 with the sine
+       negated above it (the specification, section 2.1).
+     - bench run roots, every partition run (the RTL computes the sums
+       modulo 138)
+   * - P3
+     - The interface specification said that power_data and eigen_data hold
+       between beats because their engines' clocks stop when idle. In
+       release 2.0 both engines run long before their beats and read the
+       covariance memories, so the outputs could change.
+     - moderate
+     - Both output registers load only on a beat (interface specification,
+       section 7.4).
+     - every partition bench run, which checks both outputs between beats
+   * - P4
+     - The plan counted at most 23 gates a new stage, which predicts
+       positive slack, yet quoted -67 ps at synthesis. The count left out
+       the inverter behind each register's inverting output, and section 4
+       gave the power method's products as 32 x 16 against 32 x 17.
+     - moderate
+     - The counts are stated without that inverter and the product width
+       is corrected (the specification, section 4). Timing is judged on the
+       placed and routed partition.
+     - partition layout of run R15 (setup met at SS)
+   * - P5
+     - The power stream's start at step 774 of the sum pass rested on the
+       register file's read-after-write behaviour, which was not stated, so
+       a later pipeline stage could make beat 255 read a stale word.
+     - moderate
+     - The start is derived from the write of bin 255 at step 1,023 (the
+       specification, section 2.1), and the register file's rule is stated
+       (interface specification, section 8).
+     - partition runs basic and full, which fail with the stream started
+       one step earlier; runs limit_power and limit_stream
+   * - P6
+     - The slowest average ingress rate at which an occasion meets 48,000
+       cycles falls from one word every 3.26 cycles in release 1.1 to one
+       every 2.32 cycles, and the documents did not state the front end's
+       rate. At one word every 3 cycles release 2.0 takes 54,078 cycles.
+     - moderate
+     - The specification (section 3) and the integration notes state the
+       rate as a condition on the front end. The plan's load at one word a
+       cycle stays the basis of the schedule.
+     - top bench run workload (36,282 cycles at one word a cycle, run R15)
+   * - P7
+     - The plan named no clock gate for the shared multiplier. On either
+       engine's gate alone, the other engine's products or the last products
+       in flight would be lost.
+     - moderate
+     - The multiplier's registers have their own gate, enabled whenever the
+       loader's or the inverse FFT's is (the specification, section 2.1).
+     - every partition bench run
+   * - P8
+     - After the sum pass every covariance word holds a power sum, so a slot
+       that accumulated onto its first bin would add the sums into its
+       entries.
+     - minor
+     - The first vector of each slot writes its words without reading them
+       (the specification, section 2.1).
+     - partition runs overlap and limit_covariance
+   * - P9
+     - The waits for the previous occasion's eigen phase had no stated value
+       after a reset. If the phase counted as running, the first occasion
+       after a reset would wait for ever.
+     - minor
+     - After a reset the eigen phase counts as ended (the specification,
+       section 2.1).
+     - partition runs reset and limit_eigen
+   * - T1
+     - The plan kept release 1.1's frozen outline of 135.6 um and die of
+       311.2 x 581.0 um. With about 22,000 cells the partition would fill
+       only 38% of its core against the 54% asked for, and the
+       pass-through stages would stand about 286 um apart.
+     - serious
+     - The outline is derived again from the frozen netlist at 54% and the
+       die from it (the specification, sections 5.1 and 5.3).
+     - partition floorplan check in CI, die area goals of both
+       configurations
+   * - T2
+     - The outline's derivation used 0.22 um2 a cell while its own table
+       gave 0.152 um2, which would make the partition 12 um wider.
+     - moderate
+     - The outline is computed from the netlist's own cell areas with scan
+       flops counted at their scan size (the specification, section 5.1).
+     - partition floorplan of run R15
+   * - T3
+     - The picker replays only bins 0 to 9 after bin 255. A reader of the
+       plan could not tell how bins 3 to 6 meet their left neighbours 251
+       to 255, or whether two peaks could reach the one-comparator ring in
+       adjacent cycles (S[253] = 200 with S[4] = 100; S[248] = 100 with
+       S[0] = 90; S[250] = S[2] = 100).
+     - moderate
+     - No fault in the design. Bins 0 to 6 are decided in the replay,
+       against bins 249 to 255, with the flags that they earned against
+       bins 10 to 13 in the stream, so every bin is decided seven arrivals
+       after its own and decisions stay at least eight cycles apart. The
+       plan states this (the specification, section 2.1).
+     - check-picker (the cases named, ties across the wrap and random
+       streams weighted toward the wrap, against the model)
+   * - T4
+     - With the record kept at the detector, the plan did not say where a
+       configuration word or a dropped count that belongs to the next
+       occasion is held while the current one runs.
+     - moderate
+     - The router keeps the pending configuration and the running dropped
+       count, and the detector takes an occasion's record at its end word
+       (the specification, section 2.1).
+     - bench runs configs, early_words and malformed
+   * - T5
+     - The reset is registered before its fan-out, so ingress_ready would
+       fall one cycle after the first edge that samples the reset.
+     - moderate
+     - None needed. The ingress_ready register takes the reset pin itself,
+       as in release 1.0 (the specification, section 7).
+     - bench runs reset_mid and reset_min
+   * - T6
+     - The partition's port budgets were given without figures in the
+       plan.
+     - minor
+     - The budgets are listed in the integration notes, section 9, and
+       checked in all eight contexts.
+     - check-budgets on the release layouts
+   * - T7
+     - The spine's wire count and the scan chain lengths were release 1.1's
+       (300 return wires where the shared return path needs about 160, and
+       chains of about 1,570 flops where release 2.0 has about 850).
+     - minor
+     - Both are given again for release 2.0 (the specification, section
+       5.4, and the integration notes, section 7).
+     - scan shift check of the release run
+   * - T8
+     - Admission counts a reservation until the trailer, which section 4.5
+       called an open occasion although section 4.1 ends an occasion at
+       its end word.
+     - minor
+     - The reservation lasts from an occasion's admission until its trailer
+       is written (interface specification, section 4.5).
+     - bench run short with +report_hold

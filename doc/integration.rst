@@ -20,6 +20,13 @@ and power plan in the specification.
 The releases and what each changed are listed in section 11. The main line
 holds release 1.1's function, with the noise floor in the top's RTL.
 
+An occasion takes 36,282 cycles of release 2.0's RTL when the front end
+delivers one ingress word a cycle (run R15), against 27,878 in release 1.1.
+It meets the specification's 48,000 cycles while the front end delivers an
+occasion's 8,898 words at no less than one word every 2.32 cycles on
+average (one every 3.26 cycles in release 1.1). The SoC must hold the front
+end to that rate.
+
 The die is 311.202 x 581.040 um, fixed at RTL freeze from the partition
 outline of 135.594 x 135.540 um (the specification, section 5.3). The block
 uses M1 to M7 for signals and M8 and M9 for its supply mesh, so the SoC

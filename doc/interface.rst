@@ -119,12 +119,14 @@ of zero. Its dropped count and noise fields are filled as for any occasion.
 4.5 Admission and report space
 ------------------------------
 
-The report queue holds 16 words. Each open occasion reserves nine entries
-(eight detections and the trailer), which are released when its trailer is
+The report queue holds 16 words. Each occasion reserves nine entries (eight
+detections and the trailer) from its admission until its trailer is
 written. An occasion is opened only while the free entries less the reserved
-ones are at least nine, and while the two-entry record queue (section 5.5) has
-room. Report words are therefore never dropped, and a stalled report port
-backpressures ingress.
+ones are at least nine. Report words are therefore never dropped, and a
+stalled report port backpressures ingress. With 16 entries at most one
+occasion is open at a time, so the next occasion is admitted only after the
+previous trailer, and the detector holds the tag, factor, zone width, floor
+and dropped count of one occasion only.
 
 4.6 Reset
 ---------
@@ -340,7 +342,9 @@ scan_out          out   4     scan chain outputs
 2. No sample arrives in the 160 cycles after occasion_start. Samples then
    arrive at up to one a cycle, with no backpressure, followed by
    occasion_end.
-3. The partition runs the inverse FFT and then sends 256 power beats.
+3. The partition runs the inverse FFT. Once the previous occasion's eigen
+   phase has ended, it forms the power sums and sends 256 power beats on
+   consecutive cycles.
 4. The spine sends eight candidate beats. The partition may receive them at any
    time after its last power beat. Any eight bins may be sent, in any order and
    with repeats, and each gives its slot's window as in section 5.5.
@@ -351,21 +355,24 @@ scan_out          out   4     scan chain outputs
 
 After reset the partition clears its profile memories and then raises
 profile_free. Every phase after occasion_end lasts a fixed number of cycles,
-so the eight partitions stay in lockstep.
+and each wait is for an event that the eight partitions see in the same
+cycle, so they stay in lockstep.
 
 7.3 Latency across the spine
 ----------------------------
 
 Samples, occasion_start, occasion_end and candidates reach every partition
 with the same latency, and power and eigenvalue beats return with the same
-latency. The power streams reach the top adder exactly three cycles after each
-partition's output register.
+latency. A partition never sends a power beat and an eigenvalue beat in the
+same cycle, so both share one return path, on which each row adds its two
+partitions' beats. The eight power streams reach these adders in the same
+cycle, one cycle after each partition's output register.
 
 7.4 Outputs between beats
 -------------------------
 
-power_data and eigen_data are not reset. They are driven from engines whose
-clocks stop when idle, so they hold between beats. What each carries while its
+power_data and eigen_data are not reset. They are driven from output
+registers that load only on a beat, so they hold between beats. What each carries while its
 valid bit is low is given in the following table.
 
 =========== =================================================================
@@ -386,6 +393,10 @@ After power-up and after a reset both are unspecified until their next beat.
 Each partition holds eight profile memories (fakeram7_256x32, one port, read
 data one cycle after the address) and two covariance memories
 (fakeregfile_128x64, one read port and one write port, read data one cycle
-after the address). The RTL reaches them only through the wrappers
+after the address). A profile memory's read data is undefined after a cycle
+without a read. The register file keeps its read data until its next read,
+and a read of the word being written in the same cycle returns the old word,
+so a written word can be read from the next cycle on. The RTL reaches them
+only through the wrappers
 ``profile_memory`` and ``covariance_memory``, and gates clocks only through
 ``clock_gate`` (ICGx1_ASAP7_75t_R).

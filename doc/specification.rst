@@ -39,7 +39,7 @@ Cells, partition                41,053                  run R01 (plan 24,000)
 Cells, top level's own           14,000 (est.)           section 2
 Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000 (plan)
 SRAM macros                     80                      8 x (8 + 2)
-Cycles per occasion             18,962 (est.)           section 3, limit 48,000
+Cycles per occasion             36,282                  section 3, limit 48,000
 Partition outline               135.6 x 135.5 um        section 5.1, frozen
 Die                             311.2 x 581.0 um        section 5.3, frozen
 Clock insertion delay           480 ps (budget)         limit 595 ps
@@ -96,45 +96,198 @@ detector         threshold, zone and timing advance, metric      centre    2,500
 report_queue     16-entry queue and port register                south     1,300
 ================ =============================================== ========= ========
 
+2.1 Area plan of release 2.0
+----------------------------
+
+Release 1.1 holds far more logic than the estimates above: 41,053 cells in a
+partition and 22,223 of the top's own at synthesis (44,646 and 34,170 as
+placed, run R14). Release 2.0 takes that area back by architecture. The
+function stays bit-exact with the model and every released vector, and the
+ports of both levels keep their release 1.1 behaviour. The means are
+multipliers time-shared over cycles that the occasion leaves free, state held
+in the partition's own memories instead of in registers, and leaner control.
+The memories stay eight 256 x 32 single-port and two 128 x 64 1R1W memories a
+partition, and BUTTERFLY_UNITS stays 1.
+
+The partition's units are listed in the following table with their cells at
+synthesis. The release 2.0 figures are those of the merged RTL synthesized
+alone, before scan and layout, and placement adds about 9% (run R14).
+
+================== ======== ============= ============= ========= ===========
+Unit               Plan     Release 1.1   Release 2.0   Cycles    Worst stage
+                   (cells)  cells (regs)  cells (regs)  added     (gates)
+================== ======== ============= ============= ========= ===========
+sample_loader      2,500    5,338 (768)   2,025 (193)   -4        19
+ifft_engine        5,000    5,119 (731)   1,934 (306)   0         18
+shared multiplier  none     none          2,819 (204)   0         17
+power_streamer     3,500    7,197 (735)   2,367 (292)   +772      23
+covariance_engine  4,000    9,672 (1,239) 3,572 (253)   +1,275    21
+eigen_engine       5,000    10,644        5,832 (1,036) +6,418    22
+                            (1,691)
+partition_control  4,000    3,040 (1,116) 3,183 (1,116) 0         short
+Total              24,000   41,053        21,748        +8,461
+                            (6,280)       (3,400)
+================== ======== ============= ============= ========= ===========
+
+The changes are the following.
+
+1. The sample loader finds the root reference by discrete logarithms to base
+   2 modulo 139 (2 is a primitive root, and 2^69 = -1). The logarithms of m
+   and of ``t = m (m + 1) / 2`` come from two tables, and ``log p = log u +
+   log t`` is a sum modulo 138. A logarithm of 69 or more stands for the
+   negated residue, so the phase table holds 70 entries (69 and phase 0) and
+   the sine is negated above the fold. The inverse search, the square table
+   and the weight multiply of release 1.1 are gone.
+2. The loader and the inverse FFT share one complex multiplier of three
+   exact products, because the load of an occasion ends before its inverse
+   FFT starts and the next load opens only after profile_free. The inverse
+   FFT's claim, registered one stage ahead of use, selects its operands, and
+   each engine keeps its own rounding and saturation. The multiplier's
+   registers have their own clock gate, enabled whenever the loader's or the
+   inverse FFT's is, so that the products in flight complete after either
+   engine's last issue. The twiddle table holds
+   the first octant, and angles from 64 to 127 turn the data a quarter turn
+   instead.
+3. The power streamer forms each bin's sum at two antennas a cycle, four
+   cycles a bin, and writes the 256 sums into the two covariance memories.
+   The stream reads them back at one bin a cycle, so that the 256 beats stay
+   consecutive. Bin n's sum is written at step 4n + 3 of the sum pass, and
+   the stream reads bin n at step s + n when it starts at step s. Bin 255
+   limits the start, with a write at step 1,023, the memory's one cycle from
+   write to read and the request and data registers on either side, which
+   gives s = 774. The sum pass waits until the previous occasion's eigen
+   phase has ended, because that phase reads the covariance memories, and
+   after a reset the eigen phase counts as ended. The output register loads
+   only on a beat, so power_data holds between streams.
+4. The covariance engine has one pipeline for both memories in place of two
+   lanes, and forms each entry from three exact products. It keeps no copy
+   of the bin vector. The eight profile memories read the vector's bin in
+   every cycle of its 36 steps, because a memory's read data is lost after a
+   cycle without a read, and the engine takes its operands from the profile
+   data register. The first vector of each slot writes its words without
+   reading them, so the power sums left in the memories never enter a sum.
+   The diagonal words take a second step four cycles after the first, which
+   is the least distance at which the register file returns the new word.
+5. The eigen engine runs the power method on one 32 x 17 multiplier with
+   three products an entry. The vector and the row mantissas are held in
+   rings that shift every cycle and need no enable. The numerator and
+   denominator build up in the accumulators, and the division runs in place
+   during the next slot's diagonal scan, and the last slot's in about 60
+   cycles at the end of the phase. Each quotient is written to word 0 of its
+   finished slot in the covariance memory, and the eight are read back and
+   sent as consecutive beats at the end of the phase. The output register
+   loads only on a beat, so eigen_data holds between occasions.
+6. partition_control adds the eigen engine and the power streamer as the
+   second and third users of the covariance memories' ports, behind the
+   covariance engine.
+
+The eigen engine misses its 5,000-cell plan by about 800 cells. The
+multiplier and the 560 ring bits alone take about 2,100, and a multiplier of
+half the width would add about 10,000 cycles. Every register in this flow
+costs about two cells, because the scan flop has only an inverting output and
+synthesis keeps the RTL's polarity.
+
+The top level's own units are listed in the following table with their cells
+when each is synthesized alone, and the registers of the flat top.
+
+================ ======== ============= ============= =======================
+Unit             Plan     Release 1.1   Release 2.0   Change
+                 (cells)  cells (regs)  cells (regs)
+================ ======== ============= ============= =======================
+candidate_picker 2,500    8,448 (1,943) 6,254 (1,697) one comparator sorts a
+                                                      ring of eight peaks
+power_combiner   2,500    2,577 (793)   665 (120)     guard windows
+                                                      subtracted in place
+detector         2,500    2,556 (669)   1,791 (355)   beats reduced on
+                                                      arrival, one record
+eigen_combiner   1,500    1,046 (266)   495 (119)     pair sums beside the
+                                                      rows, one adder tree
+ingress_router   2,000    834 (295)     749 (252)     pending configuration
+                                                      and dropped count only
+report_queue     1,300    1,767 (555)   1,767 (555)   none
+pass_through     1,600    3,168 (1,584) 3,168 (1,584) none
+reset_pipeline   100      16 (8)        16 (8)        none
+Top, flat        14,000   22,223        17,074        -57 cycles
+                          (7,176)       (5,497)
+================ ======== ============= ============= =======================
+
+The partitions' power and eigenvalue beats share one return path, because a
+partition never sends both in one cycle. Each row adds its two partitions'
+beats between two row registers, so the centre receives four sums instead of
+sixteen streams, and all eight power streams still meet their first adder in
+the same cycle, one cycle after each partition's output register. The
+picker's neighbour comparisons stay at one bin a cycle, and every bin is
+decided seven arrivals after its own. Bins 0 to 6 are decided when the
+stream replays bins 0 to 9 after bin 255, against bins 249 to 255, with the
+flags that they earned against bins 10 to 13 in the stream, so that peak
+decisions stay at least eight cycles apart and each insertion into the ring
+ends before the next peak arrives. The router keeps the pending configuration and the running
+dropped count, and the detector takes an occasion's record at its end word
+and keeps it until the trailer, which admission allows because only one
+occasion is open at a time. The top misses its plan because the pass-through alone takes
+3,168 cells and the picker must hold about 1,700 bits of peaks, flags and
+neighbours to follow the stream.
+
+The longest new stages are the multipliers of the eigen engine (22 gates)
+and the covariance engine (21), and the power streamer's accumulator (23),
+all within the 25 gates of section 4. The worst slack of
+the partition by the synthesis estimate is -67 ps against -120 ps in release
+1.1, and of the top -67 ps against -126 ps.
+
 3. Occasion schedule and throughput
 ===================================
 
 Every partition runs the phases of an occasion in lockstep with the others.
-The cycles of each phase are listed in the following table for one and for
-two butterfly units, with the ingress delivering one word a cycle. The eigen
-phase of an occasion overlaps the root setup and load of the next one and is
-not counted.
+The router admits the next occasion only once the report queue has room for
+all nine of its words (the interface specification, section 4.5), and that
+room is left by the previous occasion's trailer. The trailer follows the
+eigen phase, so the phases of one occasion run in series with those of the
+next, and the eigen phase is part of every occasion's cycles. The cycles of
+each phase are listed in the following table for releases 1.1 and 2.0 with
+one butterfly unit and the ingress delivering one word a cycle.
 
 ================================================ ============ ============
-Phase                                            1 unit       2 units
+Phase                                            Release 1.1  Release 2.0
 ================================================ ============ ============
 root setup (ROOT_SETUP_CYCLES)                   160          160
-load: 64 x 139 samples, configuration, end word  8,898        8,898
-inverse FFT: 8 stages of 1,024 butterflies       8,320        4,224
-power stream: 256 bins and pipeline              264          264
+load: 64 x 139 samples, configuration, end word  8,898        8,894
+inverse FFT: 8 stages of 1,024 butterflies       8,320        8,320
+power sums and stream                            264          1,036
 candidate pick and broadcast                     20           20
-covariance: 64 vectors x 32 words, two memories  1,034        1,034
+covariance: 64 vectors, two memories             1,034        2,309
 clear of the profile memories                    256          256
 profile_free to ingress open (est.)              10           10
-Total per occasion                               18,962       14,866
-eigen phase, overlapped                          8,869        8,869
+eigen phase                                      8,869        15,287
+Total per occasion (estimate)                    27,831       36,292
+Measured, run test=workload                      27,878 (R14) 36,282
 ================================================ ============ ============
 
-One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
-butterflies and 16 cycles of drain) and 528 with two. A butterfly needs two
-reads and two writes of one single-port profile memory. Interleaved over the
-eight memories, one unit uses half of each memory's cycles and two units use
-all of them, so a third unit would gain nothing.
+The release 2.0 figures come from the merged RTL in the top testbench. Its
+load ends four cycles earlier because the loader's pipeline is shorter, and
+the spine's picker and detector save 57 cycles between them, which the
+estimate leaves out. The eigen phase of release 2.0 takes the same 15,287
+cycles on every occasion, because nothing in it depends on the data.
 
-Both totals are well inside the 48,000 cycles allowed for an occasion. With
-one unit, the phases other than the load take 10,064 cycles, so the occasion
-still meets 48,000 cycles when the front end delivers its 8,898 words at one
-every 4.2 cycles on average. A 0.5 ms slot holds 562,500 cycles, which is 29
-occasions with one unit against the 8 needed for two carriers. The eigen
-phase takes 8,869 cycles, because two real multipliers run at half rate to
-save area. It ends about 9,000 cycles before the next occasion's covariance
-phase, which waits for it, so it never stretches the schedule. The top
-testbench's run test=workload measures the figure as ``bench_occasion_cycles``.
+One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
+butterflies and 16 cycles of drain). A butterfly needs two reads and two
+writes of one single-port profile memory. Interleaved over the eight
+memories, one unit uses half of each memory's cycles and two units use all
+of them, so a third unit would gain nothing. The measured figure exceeds the
+sum of the phases by 47 cycles, which are the spine's pipeline stages and
+the router's word handling.
+
+The phases other than the load take 27,878 - 8,898 = 18,980 cycles of
+release 1.1's measured occasion. An occasion therefore meets 48,000 cycles
+while the load takes at most 29,020 cycles, that is, while the front end
+delivers the 8,898 words at no less than one word every 3.26 cycles on
+average. At one word every 4.2 cycles an occasion takes about 56,350 cycles
+and misses the limit. In release 2.0 the other phases take 36,282 - 8,898 =
+27,384 cycles, which leaves 20,616 cycles for the load, or one word every
+2.32 cycles at the slowest. A 0.5 ms slot holds 562,500 cycles, which is 20
+occasions of release 1.1 and 15 of release 2.0 at one word a cycle, against
+the 8 needed for two carriers. The top
+testbench's run test=workload measures the figure as
+``bench_occasion_cycles``.
 
 4. Timing
 =========
@@ -159,8 +312,9 @@ Left before the 5% derate                                       710
 At about 28 ps for an LVT NAND2 with a fanout of two at SS, 710 ps holds about
 25 gates. A 16 x 16 multiply therefore takes two stages and a complex multiply
 three, the third holding the sum, rounding and saturation. Wider products,
-such as the 32 x 16 products of the power method, are split so that no stage
-holds more than about 25 gates. Synthesis maps to LVT and RVT, and SLVT is
+such as the 32 x 17 products of the power method, are split so that no stage
+holds more than about 25 gates. A gate count leaves out the inverter behind
+each register's inverting output, which adds one gate to most stages. Synthesis maps to LVT and RVT, and SLVT is
 used only by timing repair, within 32% of all cells.
 
 SRAM inputs come straight from registers and SRAM outputs go straight into
