@@ -5,15 +5,16 @@
     "rtl/profile_memory.sv",
     "rtl/covariance_memory.sv",
     "rtl/complex_multiplier.sv",
+    "rtl/product_rounding.sv",
+    "rtl/shared_multiplier.sv",
     "rtl/root_table.sv",
-    "rtl/square_residue_table.sv",
+    "rtl/residue_log_table.sv",
     "rtl/twiddle_table.sv",
     "rtl/sample_loader.sv",
     "rtl/ifft_engine.sv",
     "rtl/power_streamer.sv",
     "rtl/covariance_lane.sv",
     "rtl/covariance_engine.sv",
-    "rtl/sequential_divider.sv",
     "rtl/eigen_engine.sv",
     "rtl/partition_control.sv",
     "rtl/prach_partition.sv",

@@ -25,143 +25,163 @@ module detector (
     typedef enum logic [2:0] {
         IDLE,
         MULTIPLY,
+        COLLECT,
         SLOT,
-        CHECK,
         DETECT,
-        NOISE,
         TRAILER
     } state_t;
 
     state_t state;
 
     // ------------------------------------------------------------------------
-    // Record queue, two entries
+    // Occasion record
     // ------------------------------------------------------------------------
 
-    logic [1:0][37:0] records;
-    logic             write_pointer;
-    logic             read_pointer;
-    logic [1:0]       record_count;
-    logic [37:0]      head;
-    logic [1:0][4:0]  floors;
+    // One entry is enough. Admission holds the next occasion until this
+    // one's trailer is written, so the next end word and its record come
+    // long after the pop.
+    logic        record_held;
+    logic [37:0] record;
+    logic [4:0]  floor_exponent;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
-            record_count  <= '0;
-        end else begin
-            if (record_push) begin
-                write_pointer <= !write_pointer;
-            end
-            if (record_pop) begin
-                read_pointer <= !read_pointer;
-            end
-            if (record_push && !record_pop) begin
-                record_count <= record_count + 2'd1;
-            end else if (record_pop && !record_push) begin
-                record_count <= record_count - 2'd1;
-            end
+            record_held <= 1'b0;
+        end else if (record_push) begin
+            record_held <= 1'b1;
+        end else if (record_pop) begin
+            record_held <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (record_push) begin
-            records[write_pointer] <= record_data;
-            floors[write_pointer]  <= record_floor;
-        end
-    end
-
-    assign head = records[read_pointer];
-
-    // ------------------------------------------------------------------------
-    // Eigenvalue beats and noise
-    // ------------------------------------------------------------------------
-
-    // Slot 0 ends up in entry 0 and the buffer shifts once a slot
-    logic [7:0][38:0] eigen;
-    logic [3:0]       beats;
-    logic             noise_ready;
-    logic             advance;
-
-    always_ff @(posedge clk) begin
-        if (total_valid || advance) begin
-            eigen <= {total_data, eigen[7:1]};
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            beats       <= '0;
-            noise_ready <= 1'b0;
-        end else if (state == TRAILER) begin
-            beats       <= '0;
-            noise_ready <= 1'b0;
-        end else begin
-            if (total_valid) begin
-                beats <= beats + 4'd1;
-            end
-            if (noise_valid) begin
-                noise_ready <= 1'b1;
-            end
+            record         <= record_data;
+            floor_exponent <= record_floor;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Occasion fields and threshold
+    // Noise and threshold
     // ------------------------------------------------------------------------
 
     logic        configured;
     logic [7:0]  tag;
     logic [15:0] factor;
-    logic [4:0]  floor_exponent;
+    logic [7:0]  zone_width;
+    logic [4:0]  dropped;
+    logic        noise_ready;
     logic        floor_binds;
     logic [38:0] floor_value;
     logic [38:0] floored;
-    logic [7:0]  zone_width;
-    logic [4:0]  dropped;
-    logic [3:0]  multiply_count;
     logic [38:0] noise_floor;
+    logic [3:0]  multiply_count;
+    logic        multiply_bit;
     logic [54:0] threshold;
-    logic [2:0]  slot;
-    logic [3:0]  detections;
-    logic        hit;
-    logic        hit_held;
     logic        start_occasion;
 
-    assign start_occasion = state == IDLE && record_count != 2'd0 && beats == 4'd8 && noise_ready;
+    assign {configured, tag, factor, zone_width, dropped} = record;
+
+    assign start_occasion = state == IDLE && record_held && noise_ready;
     assign floor_value    = 39'd1 << floor_exponent;
     assign floored        = floor_binds ? floor_value : noise;
     assign noise_floor    = floored == 39'd0 ? 39'd1 : floored;
 
-    // The estimate is settled once an occasion starts and holds until its
-    // trailer, so the floor's comparison is registered with the exponent.
     always_ff @(posedge clk) begin
-        if (start_occasion) begin
-            {configured, tag, factor, zone_width, dropped} <= head;
-            floor_exponent <= floors[read_pointer];
-            floor_binds    <= noise < 39'd1 << floors[read_pointer];
-        end else if (state == MULTIPLY) begin
-            factor <= {factor[14:0], 1'b0};
+        if (!rst_n) begin
+            noise_ready <= 1'b0;
+        end else if (state == TRAILER) begin
+            noise_ready <= 1'b0;
+        end else if (noise_valid) begin
+            noise_ready <= 1'b1;
         end
     end
 
-    // Shift-and-add over the factor bits, most significant first
+    // The estimate holds until the next stream, long after the trailer
+    always_ff @(posedge clk) begin
+        if (start_occasion) begin
+            floor_binds <= noise < floor_value;
+        end
+    end
+
+    // Shift-and-add over the factor bits, most significant first. Each bit
+    // is picked a cycle ahead of its add.
     always_ff @(posedge clk) begin
         if (start_occasion) begin
             threshold      <= '0;
             multiply_count <= '0;
+            multiply_bit   <= factor[15];
         end else if (state == MULTIPLY) begin
-            threshold      <= {threshold[53:0], 1'b0} + (factor[15] ? {16'd0, noise_floor} : 55'd0);
+            threshold      <= {threshold[53:0], 1'b0} + (multiply_bit ? {16'd0, noise_floor} : 55'd0);
             multiply_count <= multiply_count + 4'd1;
+            multiply_bit   <= factor[4'd14 - multiply_count];
         end
     end
 
-    // The comparison is registered before it steers the slot sequence
-    assign hit = configured && slot_filled[slot] && {8'd0, eigen[0], 8'd0} > threshold;
+    // ------------------------------------------------------------------------
+    // Short floating-point form
+    // ------------------------------------------------------------------------
+
+    // The eigenvalue beats come thousands of cycles after the noise estimate,
+    // so the threshold is ready for them and each beat is reduced on arrival
+    // to its comparison and its short form. The noise takes the same path
+    // when it arrives.
+    logic [38:0] float_input;
+    logic [5:0]  float_length;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [38:0] float_shifted;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign float_input = noise_valid ? noise : total_data;
+
+    always_comb begin
+        float_length = '0;
+        for (int b = 0; b < 39; b++) begin
+            if (float_input[b]) begin
+                float_length = 6'(b + 1);
+            end
+        end
+    end
+
+    assign float_shifted = float_input << (6'd39 - float_length);
+
+    logic [5:0] noise_length;
+    logic [5:0] noise_mantissa;
 
     always_ff @(posedge clk) begin
-        hit_held <= hit;
+        if (noise_valid) begin
+            noise_length   <= float_length;
+            noise_mantissa <= float_shifted[37:32];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Eigenvalue beats
+    // ------------------------------------------------------------------------
+
+    // Slot 0 ends up in entry 0 and the buffer shifts once a slot
+    logic [7:0]      above;
+    logic [7:0][5:0] metric_length;
+    logic [7:0][7:0] metric_mantissa;
+    logic [3:0]      beats;
+    logic            advance;
+
+    always_ff @(posedge clk) begin
+        if (total_valid || advance) begin
+            above           <= {{8'd0, total_data, 8'd0} > threshold, above[7:1]};
+            metric_length   <= {float_length, metric_length[7:1]};
+            metric_mantissa <= {float_shifted[37:30], metric_mantissa[7:1]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beats <= '0;
+        end else if (state == TRAILER) begin
+            beats <= '0;
+        end else if (total_valid) begin
+            beats <= beats + 4'd1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -171,6 +191,8 @@ module detector (
     // Bins are swept from 0 up to the detection's bin. Zone z + 1 starts at
     // bin x when 512 (z + 1) N + 139 < 278 (x + 1), and for N of 1 or more
     // at most one zone starts at a bin.
+    logic [2:0]  slot;
+    logic        hit;
     logic        zone_done;
     logic [7:0]  sweep_bin;
     logic [7:0]  zone;
@@ -180,10 +202,11 @@ module detector (
     logic [7:0]  target_bin;
     logic [16:0] zone_step;
 
+    assign hit       = configured && slot_filled[slot] && above[0];
     assign zone_step = {zone_width, 9'd0};
 
     always_ff @(posedge clk) begin
-        if (state == CHECK && hit_held) begin
+        if (state == SLOT && hit) begin
             zone_done   <= zone_width == 8'd0;
             target_bin  <= slot_bin[slot];
             sweep_bin   <= '0;
@@ -207,36 +230,13 @@ module detector (
     end
 
     // ------------------------------------------------------------------------
-    // Short floating-point form
-    // ------------------------------------------------------------------------
-
-    logic        slot_done;
-    logic [38:0] shifted;
-    logic [5:0]  shift_count;
-    logic        normal;
-    logic [5:0]  length;
-
-    assign normal = shifted[38] || shifted == 39'd0;
-    assign length = shifted == 39'd0 ? 6'd0 : 6'd39 - shift_count;
-
-    always_ff @(posedge clk) begin
-        if (slot_done && slot == 3'd7) begin
-            shifted     <= noise;
-            shift_count <= '0;
-        end else if (state == SLOT) begin
-            shifted     <= eigen[0];
-            shift_count <= '0;
-        end else if ((state == DETECT || state == NOISE) && !normal) begin
-            shifted     <= {shifted[37:0], 1'b0};
-            shift_count <= shift_count + 6'd1;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
-    assign slot_done = (state == CHECK && !hit_held) || (state == DETECT && zone_done && normal);
+    logic       slot_done;
+    logic [3:0] detections;
+
+    assign slot_done = (state == SLOT && !hit) || (state == DETECT && zone_done);
     assign advance   = slot_done;
 
     always_ff @(posedge clk) begin
@@ -251,29 +251,24 @@ module detector (
                 end
                 MULTIPLY: begin
                     if (multiply_count == 4'd15) begin
+                        state <= COLLECT;
+                    end
+                end
+                COLLECT: begin
+                    if (beats == 4'd8) begin
                         state <= SLOT;
                     end
                 end
                 SLOT: begin
-                    state <= CHECK;
-                end
-                CHECK: begin
-                    if (hit_held) begin
+                    if (hit) begin
                         state <= DETECT;
                     end else if (slot == 3'd7) begin
-                        state <= NOISE;
-                    end else begin
-                        state <= SLOT;
+                        state <= TRAILER;
                     end
                 end
                 DETECT: begin
-                    if (slot_done) begin
-                        state <= slot == 3'd7 ? NOISE : SLOT;
-                    end
-                end
-                NOISE: begin
-                    if (normal) begin
-                        state <= TRAILER;
+                    if (zone_done) begin
+                        state <= slot == 3'd7 ? TRAILER : SLOT;
                     end
                 end
                 default: begin
@@ -304,16 +299,16 @@ module detector (
             report_write <= 1'b0;
             record_pop   <= 1'b0;
         end else begin
-            report_write <= (state == DETECT && slot_done) || state == TRAILER;
+            report_write <= (state == DETECT && zone_done) || state == TRAILER;
             record_pop   <= state == TRAILER;
         end
     end
 
     always_ff @(posedge clk) begin
         if (state == TRAILER) begin
-            report_word <= {2'b10, !configured, tag, detections, dropped, length, shifted[37:32]};
+            report_word <= {2'b10, !configured, tag, detections, dropped, noise_length, noise_mantissa};
         end else begin
-            report_word <= {2'b01, zone, target_bin - zone_start, length, shifted[37:30]};
+            report_word <= {2'b01, zone, target_bin - zone_start, metric_length[0], metric_mantissa[0]};
         end
     end
 

@@ -177,29 +177,33 @@ module dunefield_prach (
 
     logic             queue_space;
     logic [7:0]       row_free_out;
-    logic [7:0]       row_power_valid_out;
-    logic [7:0][34:0] row_power_data_out;
-    logic [7:0]       centre_power_valid;
-    logic [7:0][34:0] centre_power_data;
-    logic [7:0]       centre_eigen_valid;
-    logic [7:0][35:0] centre_eigen_data;
+    logic [3:0]       row_power_valid;
+    logic [3:0]       row_eigen_valid;
+    logic [3:0][36:0] row_sum;
+    logic [3:0]       centre_power_valid;
+    logic [3:0]       centre_eigen_valid;
+    logic [3:0][36:0] centre_sum;
 
     spine_register #(
-        .CONTROL_WIDTH(25),
-        .DATA_WIDTH   (568)
+        .CONTROL_WIDTH(17),
+        .DATA_WIDTH   (148)
     ) u_centre_return (
         .clk        (core_clk),
         .rst_n      (centre_rst_n),
-        .control_in ({row_free_out, row_power_valid_out, partition_eigen_valid, queue_space}),
-        .data_in    ({row_power_data_out, partition_eigen_data}),
+        .control_in ({row_free_out, row_power_valid, row_eigen_valid, queue_space}),
+        .data_in    (row_sum),
         .control_out({centre_free, centre_power_valid, centre_eigen_valid, centre_space}),
-        .data_out   ({centre_power_data, centre_eigen_data})
+        .data_out   (centre_sum)
     );
 
     // ========================================================================
-    // Power return rows, each beside its west and east partition
+    // Return rows, each beside its west and east partition
     // ========================================================================
 
+    // Power and eigenvalue beats share the row registers and the adders. A
+    // partition never sends both at once, because the next occasion opens
+    // only after the previous trailer and its power stream starts thousands
+    // of cycles later.
     logic             candidate_valid;
     logic [7:0]       candidate_bin;
     logic [7:0]       partition_free;
@@ -209,21 +213,48 @@ module dunefield_prach (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]       partition_eigen_valid;
     logic [7:0][35:0] partition_eigen_data;
+    logic [7:0][35:0] partition_beat;
+    logic [7:0]       row_power_beat;
+    logic [7:0]       row_eigen_beat;
+    logic [7:0][35:0] row_beat;
+
+    // P[n] is at most 35 bits, so bit 35 of the power port is not carried
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            partition_beat[p] = partition_eigen_valid[p] ? partition_eigen_data[p]
+                                                         : {1'b0, partition_power_data[p][34:0]};
+        end
+    end
 
     for (genvar r = 0; r < 4; r++) begin : g_row
-        // P[n] is at most 35 bits, so bit 35 of the power port is not carried
         spine_register #(
-            .CONTROL_WIDTH(4),
-            .DATA_WIDTH   (70)
+            .CONTROL_WIDTH(6),
+            .DATA_WIDTH   (72)
         ) u_return (
             .clk        (core_clk),
             .rst_n      (row_rst_n[r]),
             .control_in ({partition_free[r+4], partition_free[r],
-                          partition_power_valid[r+4], partition_power_valid[r]}),
-            .data_in    ({partition_power_data[r+4][34:0], partition_power_data[r][34:0]}),
+                          partition_power_valid[r+4], partition_power_valid[r],
+                          partition_eigen_valid[r+4], partition_eigen_valid[r]}),
+            .data_in    ({partition_beat[r+4], partition_beat[r]}),
             .control_out({row_free_out[r+4], row_free_out[r],
-                          row_power_valid_out[r+4], row_power_valid_out[r]}),
-            .data_out   ({row_power_data_out[r+4], row_power_data_out[r]})
+                          row_power_beat[r+4], row_power_beat[r],
+                          row_eigen_beat[r+4], row_eigen_beat[r]}),
+            .data_out   ({row_beat[r+4], row_beat[r]})
+        );
+
+        // Pair add between two row registers, so that the run to the centre
+        // carries no logic
+        spine_register #(
+            .CONTROL_WIDTH(2),
+            .DATA_WIDTH   (37)
+        ) u_pair (
+            .clk        (core_clk),
+            .rst_n      (row_rst_n[r]),
+            .control_in ({row_power_beat[r] && row_power_beat[r+4], row_eigen_beat[r] && row_eigen_beat[r+4]}),
+            .data_in    ({1'b0, row_beat[r]} + {1'b0, row_beat[r+4]}),
+            .control_out({row_power_valid[r], row_eigen_valid[r]}),
+            .data_out   (row_sum[r])
         );
     end
 
@@ -410,30 +441,48 @@ module dunefield_prach (
     assign scan_out[3:0] = 4'd0;
 
     // ========================================================================
+    // Summed beats
+    // ========================================================================
+
+    logic        sum_valid;
+    logic        total_valid;
+    logic [38:0] total_data;
+
+    eigen_combiner u_eigen_combiner (
+        .clk        (core_clk),
+        .rst_n      (centre_rst_n),
+        .power_valid(centre_power_valid),
+        .eigen_valid(centre_eigen_valid),
+        .row_sum    (centre_sum),
+        .power_total(sum_valid),
+        .eigen_total(total_valid),
+        .total_data (total_data)
+    );
+
+    // ========================================================================
     // Power, candidates and noise
     // ========================================================================
 
-    logic             sum_valid;
     logic             sum_first;
-    logic [37:0]      sum_data;
+    logic             guard_valid;
+    logic [40:0]      guard_window;
     logic             window_valid;
-    logic [43:0]      window_sum;
     logic [3:0]       candidate_count;
     logic             noise_valid;
     logic [38:0]      noise;
     logic [7:0][7:0]  slot_bin;
     logic [7:0]       slot_filled;
 
+    // The power sum is at most 38 bits, so bit 38 is not carried
     power_combiner u_power_combiner (
         .clk            (core_clk),
         .rst_n          (centre_rst_n),
-        .power_valid    (centre_power_valid),
-        .power_data     (centre_power_data),
         .sum_valid      (sum_valid),
+        .sum_data       (total_data[37:0]),
         .sum_first      (sum_first),
-        .sum_data       (sum_data),
+        .guard_valid    (guard_valid),
+        .guard_window   (guard_window),
         .window_valid   (window_valid),
-        .window_sum     (window_sum),
         .candidate_count(candidate_count),
         .noise_valid    (noise_valid),
         .noise          (noise)
@@ -444,33 +493,23 @@ module dunefield_prach (
         .rst_n          (centre_rst_n),
         .sum_valid      (sum_valid),
         .sum_first      (sum_first),
-        .sum_data       (sum_data),
+        .sum_data       (total_data[37:0]),
         .candidate_valid(candidate_valid),
         .candidate_bin  (candidate_bin),
+        .guard_valid    (guard_valid),
+        .guard_window   (guard_window),
         .window_valid   (window_valid),
-        .window_sum     (window_sum),
         .candidate_count(candidate_count),
         .slot_bin       (slot_bin),
         .slot_filled    (slot_filled)
     );
 
     // ========================================================================
-    // Eigenvalues and detection
+    // Detection
     // ========================================================================
 
-    logic        total_valid;
-    logic [38:0] total_data;
     logic        detector_write;
     logic [31:0] detector_word;
-
-    eigen_combiner u_eigen_combiner (
-        .clk        (core_clk),
-        .rst_n      (centre_rst_n),
-        .eigen_valid(centre_eigen_valid),
-        .eigen_data (centre_eigen_data),
-        .total_valid(total_valid),
-        .total_data (total_data)
-    );
 
     detector u_detector (
         .clk         (core_clk),

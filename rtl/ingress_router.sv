@@ -228,11 +228,12 @@ module ingress_router (
     assign word_end       = word_kind == KIND_END;
     assign word_malformed = !word_sample && !word_config && !word_end;
 
-    // Dropped word count
+    // Dropped word count, cleared as the record leaves. Ingress is closed in
+    // that cycle, so no malformed word can be lost to the clear.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             dropped <= '0;
-        end else if (word_taken && word_end) begin
+        end else if (record_push) begin
             dropped <= '0;
         end else if (word_taken && word_malformed && dropped != 5'd31) begin
             dropped <= dropped + 5'd1;
@@ -321,14 +322,9 @@ module ingress_router (
         end
     end
 
-    // Record: configured, tag, factor, zone width, dropped count
-    always_ff @(posedge clk) begin
-        record_data <= {configured, configured ? active_tag : 8'd0, active_factor, active_zone, dropped};
-    end
-
-    // Noise floor exponent, beside the record
-    always_ff @(posedge clk) begin
-        record_floor <= active_floor;
-    end
+    // Record: configured, tag, factor, zone width, dropped count. It is
+    // taken by the upper spine stage with record_push.
+    assign record_data  = {configured, configured ? active_tag : 8'd0, active_factor, active_zone, dropped};
+    assign record_floor = active_floor;
 
 endmodule

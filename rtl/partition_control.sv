@@ -59,8 +59,13 @@ module partition_control #(
 
     // Power streamer
     output logic                                 power_start,
-    input  logic                                 power_read,
+    input  logic [7:0]                           power_read,
     input  logic [7:0]                           power_read_address,
+    input  logic [1:0]                           power_sum_write,
+    input  logic [6:0]                           power_sum_write_address,
+    input  logic [34:0]                          power_sum_write_data,
+    input  logic [1:0]                           power_sum_read,
+    input  logic [6:0]                           power_sum_read_address,
     input  logic                                 streamer_power_valid,
     input  logic [35:0]                          streamer_power_data,
     input  logic                                 power_done,
@@ -82,6 +87,9 @@ module partition_control #(
     output logic                                 eigen_start,
     input  logic [1:0]                           eigen_cov_read,
     input  logic [1:0][6:0]                      eigen_cov_read_address,
+    input  logic [1:0]                           eigen_cov_write,
+    input  logic [6:0]                           eigen_cov_write_address,
+    input  logic [35:0]                          eigen_cov_write_data,
     input  logic                                 engine_eigen_valid,
     input  logic [35:0]                          engine_eigen_data,
     input  logic                                 eigen_done,
@@ -170,9 +178,15 @@ module partition_control #(
     logic       covariance_busy;
     logic       eigen_busy;
     logic       covariance_ready;
+    logic       power_busy;
+    logic       sums_free;
 
     // The eigen phase of the previous occasion must be over
     assign covariance_ready = candidates_ready && !covariance_busy && !eigen_busy && !eigen_start;
+
+    // The power sums overwrite the covariance memories, so the eigen phase
+    // of the previous occasion must be over before the power phase starts
+    assign sums_free = !eigen_busy && !eigen_start;
 
     always_ff @(posedge core_clk) begin
         if (!local_rst_n) begin
@@ -209,12 +223,14 @@ module partition_control #(
                 PHASE_IFFT: begin
                     if (ifft_done) begin
                         phase       <= PHASE_POWER;
-                        power_start <= 1'b1;
+                        power_start <= sums_free;
                     end
                 end
                 PHASE_POWER: begin
                     if (power_done) begin
                         phase <= PHASE_CANDIDATES;
+                    end else if (!power_busy && !power_start && sums_free) begin
+                        power_start <= 1'b1;
                     end
                 end
                 PHASE_CANDIDATES: begin
@@ -277,7 +293,6 @@ module partition_control #(
 
     logic loader_busy;
     logic ifft_busy;
-    logic power_busy;
 
     always_ff @(posedge core_clk) begin
         if (!local_rst_n) begin
@@ -346,7 +361,7 @@ module partition_control #(
                     end
                 end
                 PHASE_POWER: begin
-                    enable_next[memory]  = power_read;
+                    enable_next[memory]  = power_read[memory];
                     address_next[memory] = power_read_address;
                 end
                 PHASE_COVARIANCE: begin
@@ -379,22 +394,31 @@ module partition_control #(
     // Covariance memory arbitration
     // ------------------------------------------------------------------------
 
-    // Read ports go to the covariance engine in its phase, else to the eigen engine
+    // Ports go to the covariance engine in its phase, else to the eigen
+    // engine, which writes its results there, else to the power streamer,
+    // which holds its bin sums there. Only bits [35:0] of a result or a sum
+    // are read back, so the upper bits are not switched.
     always_ff @(posedge core_clk) begin
         if (!local_rst_n) begin
             cov_memory_read  <= '0;
             cov_memory_write <= '0;
         end else begin
-            cov_memory_read  <= covariance_busy ? covariance_cov_read : (eigen_busy ? eigen_cov_read : 2'b00);
-            cov_memory_write <= covariance_busy ? covariance_cov_write : 2'b00;
+            cov_memory_read  <= covariance_busy ? covariance_cov_read : (eigen_busy ? eigen_cov_read : power_sum_read);
+            cov_memory_write <= covariance_busy ? covariance_cov_write : (eigen_busy ? eigen_cov_write : power_sum_write);
         end
     end
 
     always_ff @(posedge core_clk) begin
-        cov_memory_read_address  <= covariance_busy ? covariance_cov_read_address : eigen_cov_read_address;
-        cov_memory_write_address <= covariance_cov_write_address;
-        cov_memory_write_data    <= covariance_cov_write_data;
-        cov_read_data            <= cov_memory_read_data;
+        for (int memory = 0; memory < 2; memory++) begin
+            cov_memory_read_address[memory]  <= covariance_busy ? covariance_cov_read_address[memory] :
+                                                (eigen_busy ? eigen_cov_read_address[memory] : power_sum_read_address);
+            cov_memory_write_address[memory] <= covariance_busy ? covariance_cov_write_address[memory] :
+                                                (eigen_busy ? eigen_cov_write_address : power_sum_write_address);
+            cov_memory_write_data[memory]    <= {covariance_cov_write_data[memory][63:36],
+                                                 covariance_busy ? covariance_cov_write_data[memory][35:0] :
+                                                 (eigen_busy ? eigen_cov_write_data : {1'b0, power_sum_write_data})};
+        end
+        cov_read_data <= cov_memory_read_data;
     end
 
     // ------------------------------------------------------------------------

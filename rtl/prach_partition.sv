@@ -68,8 +68,13 @@ module prach_partition #(
     logic                        ifft_done;
 
     logic                        power_start;
-    logic                        power_read;
+    logic [7:0]                  power_read;
     logic [7:0]                  power_read_address;
+    logic [1:0]                  power_sum_write;
+    logic [6:0]                  power_sum_write_address;
+    logic [34:0]                 power_sum_write_data;
+    logic [1:0]                  power_sum_read;
+    logic [6:0]                  power_sum_read_address;
     logic                        streamer_power_valid;
     logic [35:0]                 streamer_power_data;
     logic                        power_done;
@@ -89,6 +94,9 @@ module prach_partition #(
     logic                        eigen_start;
     logic [1:0]                  eigen_cov_read;
     logic [1:0][6:0]             eigen_cov_read_address;
+    logic [1:0]                  eigen_cov_write;
+    logic [6:0]                  eigen_cov_write_address;
+    logic [35:0]                 eigen_cov_write_data;
     logic                        engine_eigen_valid;
     logic [35:0]                 engine_eigen_data;
     logic                        eigen_done;
@@ -158,6 +166,11 @@ module prach_partition #(
         .power_start                 (power_start),
         .power_read                  (power_read),
         .power_read_address          (power_read_address),
+        .power_sum_write             (power_sum_write),
+        .power_sum_write_address     (power_sum_write_address),
+        .power_sum_write_data        (power_sum_write_data),
+        .power_sum_read              (power_sum_read),
+        .power_sum_read_address      (power_sum_read_address),
         .streamer_power_valid        (streamer_power_valid),
         .streamer_power_data         (streamer_power_data),
         .power_done                  (power_done),
@@ -175,6 +188,9 @@ module prach_partition #(
         .eigen_start                 (eigen_start),
         .eigen_cov_read              (eigen_cov_read),
         .eigen_cov_read_address      (eigen_cov_read_address),
+        .eigen_cov_write             (eigen_cov_write),
+        .eigen_cov_write_address     (eigen_cov_write_address),
+        .eigen_cov_write_data        (eigen_cov_write_data),
         .engine_eigen_valid          (engine_eigen_valid),
         .engine_eigen_data           (engine_eigen_data),
         .eigen_done                  (eigen_done),
@@ -220,6 +236,16 @@ module prach_partition #(
         .gated_clk  (ifft_clk)
     );
 
+    // The shared multiplier runs whenever either of its users does
+    logic multiplier_clk;
+
+    clock_gate u_multiplier_clock_gate (
+        .clk        (core_clk),
+        .enable     (loader_clock_enable || ifft_clock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (multiplier_clk)
+    );
+
     clock_gate u_power_clock_gate (
         .clk        (core_clk),
         .enable     (power_clock_enable),
@@ -245,50 +271,112 @@ module prach_partition #(
     // Engines
     // ------------------------------------------------------------------------
 
+    logic [15:0] loader_multiplier_data_re;
+    logic [15:0] loader_multiplier_data_im;
+    logic [16:0] loader_multiplier_data_sum;
+    logic [15:0] loader_multiplier_coefficient_re;
+    logic [16:0] loader_multiplier_coefficient_sum;
+    logic [16:0] loader_multiplier_coefficient_difference;
+    logic [5:0]  ifft_multiplier_claim;
+    logic [16:0] ifft_multiplier_data_re;
+    logic [16:0] ifft_multiplier_data_im;
+    logic [17:0] ifft_multiplier_data_sum;
+    logic [15:0] ifft_multiplier_coefficient_re;
+    logic [16:0] ifft_multiplier_coefficient_sum;
+    logic [16:0] ifft_multiplier_coefficient_difference;
+    logic [33:0] multiplier_common;
+    logic [33:0] multiplier_imaginary_term;
+    logic [33:0] multiplier_real_term;
+
     sample_loader u_sample_loader (
-        .clk           (loader_clk),
-        .rst_n         (local_rst_n),
-        .start         (loader_start),
-        .root          (loader_root),
-        .sample_valid  (loader_sample_valid),
-        .sample_antenna(loader_sample_antenna),
-        .sample_bin    (loader_sample_bin),
-        .sample_data   (loader_sample_data),
-        .occasion_end  (loader_end),
-        .write         (loader_write),
-        .write_antenna (loader_write_antenna),
-        .write_address (loader_write_address),
-        .write_data    (loader_write_data),
-        .done          (loader_done)
+        .clk                              (loader_clk),
+        .rst_n                            (local_rst_n),
+        .start                            (loader_start),
+        .root                             (loader_root),
+        .sample_valid                     (loader_sample_valid),
+        .sample_antenna                   (loader_sample_antenna),
+        .sample_bin                       (loader_sample_bin),
+        .sample_data                      (loader_sample_data),
+        .occasion_end                     (loader_end),
+        .multiplier_data_re               (loader_multiplier_data_re),
+        .multiplier_data_im               (loader_multiplier_data_im),
+        .multiplier_data_sum              (loader_multiplier_data_sum),
+        .multiplier_coefficient_re        (loader_multiplier_coefficient_re),
+        .multiplier_coefficient_sum       (loader_multiplier_coefficient_sum),
+        .multiplier_coefficient_difference(loader_multiplier_coefficient_difference),
+        .multiplier_common                (multiplier_common),
+        .multiplier_imaginary_term        (multiplier_imaginary_term),
+        .multiplier_real_term             (multiplier_real_term),
+        .write                            (loader_write),
+        .write_antenna                    (loader_write_antenna),
+        .write_address                    (loader_write_address),
+        .write_data                       (loader_write_data),
+        .done                             (loader_done)
     );
 
     ifft_engine #(
         .BUTTERFLY_UNITS(BUTTERFLY_UNITS)
     ) u_ifft_engine (
-        .clk          (ifft_clk),
-        .rst_n        (local_rst_n),
-        .start        (ifft_start),
-        .read_valid   (ifft_read_valid),
-        .read_antenna (ifft_read_antenna),
-        .read_address (ifft_read_address),
-        .write_valid  (ifft_write_valid),
-        .write_antenna(ifft_write_antenna),
-        .write_address(ifft_write_address),
-        .write_data   (ifft_write_data),
-        .profile_data (profile_data),
-        .done         (ifft_done)
+        .clk                              (ifft_clk),
+        .rst_n                            (local_rst_n),
+        .start                            (ifft_start),
+        .read_valid                       (ifft_read_valid),
+        .read_antenna                     (ifft_read_antenna),
+        .read_address                     (ifft_read_address),
+        .write_valid                      (ifft_write_valid),
+        .write_antenna                    (ifft_write_antenna),
+        .write_address                    (ifft_write_address),
+        .write_data                       (ifft_write_data),
+        .profile_data                     (profile_data),
+        .multiplier_claim                 (ifft_multiplier_claim),
+        .multiplier_data_re               (ifft_multiplier_data_re),
+        .multiplier_data_im               (ifft_multiplier_data_im),
+        .multiplier_data_sum              (ifft_multiplier_data_sum),
+        .multiplier_coefficient_re        (ifft_multiplier_coefficient_re),
+        .multiplier_coefficient_sum       (ifft_multiplier_coefficient_sum),
+        .multiplier_coefficient_difference(ifft_multiplier_coefficient_difference),
+        .multiplier_common                (multiplier_common),
+        .multiplier_imaginary_term        (multiplier_imaginary_term),
+        .multiplier_real_term             (multiplier_real_term),
+        .done                             (ifft_done)
+    );
+
+    shared_multiplier u_shared_multiplier (
+        .clk                          (multiplier_clk),
+        .ifft_claim                   (ifft_multiplier_claim),
+        .loader_data_re               (loader_multiplier_data_re),
+        .loader_data_im               (loader_multiplier_data_im),
+        .loader_data_sum              (loader_multiplier_data_sum),
+        .loader_coefficient_re        (loader_multiplier_coefficient_re),
+        .loader_coefficient_sum       (loader_multiplier_coefficient_sum),
+        .loader_coefficient_difference(loader_multiplier_coefficient_difference),
+        .ifft_data_re                 (ifft_multiplier_data_re),
+        .ifft_data_im                 (ifft_multiplier_data_im),
+        .ifft_data_sum                (ifft_multiplier_data_sum),
+        .ifft_coefficient_re          (ifft_multiplier_coefficient_re),
+        .ifft_coefficient_sum         (ifft_multiplier_coefficient_sum),
+        .ifft_coefficient_difference  (ifft_multiplier_coefficient_difference),
+        .common                       (multiplier_common),
+        .imaginary_term               (multiplier_imaginary_term),
+        .real_term                    (multiplier_real_term)
     );
 
     power_streamer u_power_streamer (
-        .clk         (power_clk),
-        .rst_n       (local_rst_n),
-        .start       (power_start),
-        .read        (power_read),
-        .read_address(power_read_address),
-        .profile_data(profile_data),
-        .power_valid (streamer_power_valid),
-        .power_data  (streamer_power_data),
-        .done        (power_done)
+        .clk              (power_clk),
+        .rst_n            (local_rst_n),
+        .start            (power_start),
+        .read             (power_read),
+        .read_address     (power_read_address),
+        .profile_data     (profile_data),
+        .sum_write        (power_sum_write),
+        .sum_write_address(power_sum_write_address),
+        .sum_write_data   (power_sum_write_data),
+        .sum_read         (power_sum_read),
+        .sum_read_address (power_sum_read_address),
+        .sum_read_data    (cov_read_data),
+        .power_valid      (streamer_power_valid),
+        .power_data       (streamer_power_data),
+        .done             (power_done)
     );
 
     covariance_engine u_covariance_engine (
@@ -310,15 +398,18 @@ module prach_partition #(
     );
 
     eigen_engine u_eigen_engine (
-        .clk             (eigen_clk),
-        .rst_n           (local_rst_n),
-        .start           (eigen_start),
-        .cov_read        (eigen_cov_read),
-        .cov_read_address(eigen_cov_read_address),
-        .cov_read_data   (cov_read_data),
-        .eigen_valid     (engine_eigen_valid),
-        .eigen_data      (engine_eigen_data),
-        .done            (eigen_done)
+        .clk              (eigen_clk),
+        .rst_n            (local_rst_n),
+        .start            (eigen_start),
+        .cov_read         (eigen_cov_read),
+        .cov_read_address (eigen_cov_read_address),
+        .cov_read_data    (cov_read_data),
+        .cov_write        (eigen_cov_write),
+        .cov_write_address(eigen_cov_write_address),
+        .cov_write_data   (eigen_cov_write_data),
+        .eigen_valid      (engine_eigen_valid),
+        .eigen_data       (engine_eigen_data),
+        .done             (eigen_done)
     );
 
     // ------------------------------------------------------------------------

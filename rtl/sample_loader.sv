@@ -12,6 +12,15 @@ module sample_loader (
     input  logic [7:0]  sample_bin,
     input  logic [31:0] sample_data,
     input  logic        occasion_end,
+    output logic [15:0] multiplier_data_re,
+    output logic [15:0] multiplier_data_im,
+    output logic [16:0] multiplier_data_sum,
+    output logic [15:0] multiplier_coefficient_re,
+    output logic [16:0] multiplier_coefficient_sum,
+    output logic [16:0] multiplier_coefficient_difference,
+    input  logic [33:0] multiplier_common,
+    input  logic [33:0] multiplier_imaginary_term,
+    input  logic [33:0] multiplier_real_term,
     output logic        write,
     output logic [2:0]  write_antenna,
     output logic [7:0]  write_address,
@@ -19,52 +28,56 @@ module sample_loader (
     output logic        done
 );
 
-    // The phase index p = u t mod 139 equals (w k^2 + 70 k) mod 139 with
-    // w = 70 v mod 139, because 70 is the inverse of 2 and u v = 1 modulo 139.
-    // The loader therefore needs only w, one square table and one product.
-    localparam logic [7:0] HALF = 8'd70;
+    // The phase p = u t mod 139 is found by logarithms to base 2. With
+    // m = k / u, t = m (m + 1) / 2 and log p = log u + log t, the loader
+    // needs log u once per occasion and two table lookups per sample. Every
+    // logarithm is held as {upper, low} = {e >= 69, e mod 69}, and adding
+    // two of them is a 7-bit sum modulo 69 with the upper bits exclusive-ored.
+    localparam logic [6:0] HALF_ORDER = 7'd69;
+    localparam int         DEPTH      = 5;
 
     // ------------------------------------------------------------------------
-    // Root inverse search
+    // Logarithm tables
     // ------------------------------------------------------------------------
 
-    // Steps v = 1, 2, ... keeping u v and v / 2 modulo 139, at most 138 cycles
-    logic       searching;
-    logic [7:0] root_value;
-    logic [7:0] residue;
-    logic [7:0] weight;
-    logic [8:0] residue_sum;
-    logic [8:0] weight_sum;
+    logic [7:0] table_bin;
+    logic [7:0] bin_log;
+    logic [7:0] triangle_index;
+    logic [7:0] triangle_log;
 
-    assign residue_sum = {1'b0, residue} + {1'b0, root_value};
-    assign weight_sum  = {1'b0, weight} + {1'b0, HALF};
+    // The root takes the bin lookup whenever no sample arrives, start included
+    assign table_bin = sample_valid ? sample_bin : root;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            searching <= 1'b0;
-        end else if (start) begin
-            searching <= 1'b1;
-        end else if (residue == 8'd1) begin
-            searching <= 1'b0;
-        end
-    end
+    residue_log_table u_residue_log_table (
+        .bin         (table_bin),
+        .index       (triangle_index),
+        .bin_log     (bin_log),
+        .triangle_log(triangle_log)
+    );
+
+    // ------------------------------------------------------------------------
+    // Root logarithm
+    // ------------------------------------------------------------------------
+
+    logic       root_upper;
+    logic [6:0] root_low;
+    logic [6:0] root_complement;
 
     always_ff @(posedge clk) begin
         if (start) begin
-            root_value <= root;
-            residue    <= root;
-            weight     <= HALF;
-        end else if (searching && residue != 8'd1) begin
-            residue <= residue_sum >= 9'd139 ? 8'(residue_sum - 9'd139) : residue_sum[7:0];
-            weight  <= weight_sum >= 9'd139 ? 8'(weight_sum - 9'd139) : weight_sum[7:0];
+            root_upper <= bin_log[7];
+            root_low   <= bin_log[6:0];
         end
+    end
+
+    // Settles in the cycle after start, long before the first sample
+    always_ff @(posedge clk) begin
+        root_complement <= HALF_ORDER - root_low;
     end
 
     // ------------------------------------------------------------------------
     // Sample pipeline control
     // ------------------------------------------------------------------------
-
-    localparam int DEPTH = 9;
 
     logic [DEPTH-1:0]       stage_valid;
     logic [DEPTH-1:0]       stage_end;
@@ -86,98 +99,99 @@ module sample_loader (
         stage_bin     <= {stage_bin[DEPTH-2:0], sample_bin};
     end
 
-    // Sample value waits for its phase factor
-    logic [5:0][31:0] stage_data;
+    // ------------------------------------------------------------------------
+    // Stage 1: log m = log k - log u
+    // ------------------------------------------------------------------------
+
+    logic signed [7:0] low_difference;
+    logic        [6:0] low_wrapped;
+    logic              bin_zero;
+
+    assign low_difference = signed'({1'b0, bin_log[6:0]}) - signed'({1'b0, root_low});
+    assign low_wrapped    = bin_log[6:0] + root_complement;
 
     always_ff @(posedge clk) begin
-        stage_data <= {stage_data[4:0], sample_data};
+        triangle_index <= {bin_log[7] ^ root_upper ^ low_difference[7],
+                           low_difference[7] ? low_wrapped : low_difference[6:0]};
+        bin_zero       <= sample_bin == 8'd0;
     end
 
     // ------------------------------------------------------------------------
-    // Phase index
+    // Stage 2: log p = log t + log u
     // ------------------------------------------------------------------------
 
-    // Square residue and half of the bin
-    logic [7:0] square_next;
-    logic [7:0] square;
-    logic [8:0] odd_bin;
-    logic [7:0] half_bin;
+    logic       phase_zero;
+    logic [7:0] low_sum;
+    logic [7:0] low_excess;
+    logic [6:0] phase_index;
+    logic       phase_negative;
 
-    square_residue_table u_square_residue_table (
-        .bin    (sample_bin),
-        .residue(square_next)
-    );
-
-    assign odd_bin = {1'b0, sample_bin} + (sample_bin[0] ? 9'd139 : 9'd0);
+    // m = 138 gives t = 0, like bin 0
+    assign phase_zero = bin_zero || triangle_index == {1'b1, 7'd0};
+    assign low_sum    = {1'b0, triangle_log[6:0]} + {1'b0, root_low};
+    assign low_excess = {1'b0, triangle_log[6:0]} - {1'b0, root_complement};
 
     always_ff @(posedge clk) begin
-        square   <= square_next;
-        half_bin <= 8'(odd_bin >> 1);
-    end
-
-    // Weighted sum, at most 138 * 138 + 138
-    logic [14:0] phase_sum;
-
-    always_ff @(posedge clk) begin
-        phase_sum <= 15'(weight * square) + 15'(half_bin);
-    end
-
-    // Two folds with 256 = -22 mod 139, offset by multiples of 139
-    logic [10:0] first_fold;
-    logic [9:0]  second_fold;
-
-    always_ff @(posedge clk) begin
-        first_fold  <= 11'(phase_sum[7:0]) + 11'd1668 - 11'(5'd22 * phase_sum[14:8]);
-        second_fold <= 10'(first_fold[7:0]) + 10'd278 - 10'(5'd22 * first_fold[10:8]);
-    end
-
-    // Final residue from 124 to 533
-    logic [7:0] phase;
-
-    always_ff @(posedge clk) begin
-        if (second_fold >= 10'd417) begin
-            phase <= 8'(second_fold - 10'd417);
-        end else if (second_fold >= 10'd278) begin
-            phase <= 8'(second_fold - 10'd278);
-        end else if (second_fold >= 10'd139) begin
-            phase <= 8'(second_fold - 10'd139);
+        if (phase_zero) begin
+            phase_index <= HALF_ORDER;
         end else begin
-            phase <= second_fold[7:0];
+            phase_index <= low_excess[7] ? low_sum[6:0] : low_excess[6:0];
         end
+        phase_negative <= triangle_log[7] ^ root_upper ^ !low_excess[7];
     end
 
     // ------------------------------------------------------------------------
-    // Reference multiply
+    // Stage 3: phase factor and its sum and difference
     // ------------------------------------------------------------------------
 
-    logic signed [15:0] cosine_next;
-    logic signed [15:0] negative_sine_next;
     logic signed [15:0] cosine;
-    logic signed [15:0] negative_sine;
+    logic signed [15:0] sine;
+    logic signed [16:0] cosine_plus_sine;
+    logic signed [16:0] cosine_minus_sine;
 
     root_table u_root_table (
-        .index        (phase),
-        .cosine       (cosine_next),
-        .negative_sine(negative_sine_next)
+        .index (phase_index),
+        .cosine(cosine),
+        .sine  (sine)
     );
 
+    assign cosine_plus_sine  = 17'(cosine) + 17'(sine);
+    assign cosine_minus_sine = 17'(cosine) - 17'(sine);
+
+    // The coefficient is (c, -s) of the phase, and the phase 139 - p of a
+    // negative logarithm flips s, which swaps c + s and c - s. The operands
+    // are registered in the shared multiplier.
+    assign multiplier_coefficient_re         = cosine;
+    assign multiplier_coefficient_sum        = phase_negative ? cosine_plus_sine : cosine_minus_sine;
+    assign multiplier_coefficient_difference = phase_negative ? cosine_minus_sine : cosine_plus_sine;
+
+    // Sample value waits for its phase factor
+    logic [1:0][31:0] early_data;
+
     always_ff @(posedge clk) begin
-        cosine        <= cosine_next;
-        negative_sine <= negative_sine_next;
+        early_data <= {early_data[0], sample_data};
     end
+
+    assign multiplier_data_re  = early_data[1][31:16];
+    assign multiplier_data_im  = early_data[1][15:0];
+    assign multiplier_data_sum = 17'(signed'(early_data[1][31:16])) + 17'(signed'(early_data[1][15:0]));
+
+    // ------------------------------------------------------------------------
+    // Stages 4 and 5: products in the shared multiplier, then rounding
+    // ------------------------------------------------------------------------
 
     logic signed [15:0] product_re;
     logic signed [15:0] product_im;
 
-    complex_multiplier #(
-        .DATA_WIDTH(16),
-        .SHIFT     (15)
-    ) u_multiplier (
+    // Sixteen-bit samples keep every product within 33 bits
+    product_rounding #(
+        .PRODUCT_WIDTH(33),
+        .SHIFT        (15)
+    ) u_rounding (
         .clk           (clk),
-        .data_re       (stage_data[5][31:16]),
-        .data_im       (stage_data[5][15:0]),
-        .coefficient_re(cosine),
-        .coefficient_im(negative_sine),
+        .common        (multiplier_common[32:0]),
+        .imaginary_term(multiplier_imaginary_term[32:0]),
+        .real_term     (multiplier_real_term[32:0]),
         .product_re    (product_re),
         .product_im    (product_im)
     );

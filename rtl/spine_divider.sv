@@ -19,14 +19,14 @@ module spine_divider #(
 
     logic                     busy;
     logic [COUNT_WIDTH-1:0]   remaining;
-    logic [DIVISOR_WIDTH-1:0] divisor_held;
     logic [DIVISOR_WIDTH-1:0] remainder;
     logic [DIVISOR_WIDTH:0]   trial;
     logic [DIVISOR_WIDTH:0]   difference;
 
-    // One quotient bit a cycle, most significant first
+    // One quotient bit a cycle, most significant first. The divisor is not
+    // held here and must stay steady until done.
     assign trial      = {remainder, quotient[DIVIDEND_WIDTH-1]};
-    assign difference = trial - {1'b0, divisor_held};
+    assign difference = trial - {1'b0, divisor};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -45,7 +45,6 @@ module spine_divider #(
     always_ff @(posedge clk) begin
         if (start) begin
             remaining    <= COUNT_WIDTH'(DIVIDEND_WIDTH);
-            divisor_held <= divisor;
             remainder    <= '0;
             quotient     <= dividend;
         end else if (busy) begin

@@ -13,13 +13,16 @@ module fakeram7_256x32 (
 
     logic [31:0] mem [256];
 
-    // Read data is only defined after a read cycle
+    // Read data is undefined after a cycle without a read, as in the kit's
+    // own model, so that no reader can rely on it holding
     always_ff @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
             rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
         end
     end
 

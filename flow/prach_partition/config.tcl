@@ -12,7 +12,7 @@ if {[info exists ::env(BUTTERFLY_UNITS)]} {
 }
 set synth_blackboxes    {}
 set synth_keep_modules  {
-    sample_loader ifft_engine power_streamer covariance_engine eigen_engine partition_control
+    sample_loader ifft_engine shared_multiplier power_streamer covariance_engine eigen_engine partition_control
 }
 set synth_effort        medium
 set block_libs(SS)      {}
