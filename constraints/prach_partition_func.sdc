@@ -56,10 +56,13 @@ set_input_delay  {*}$outside -min -80 $spine_inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min -80 [all_outputs]
 
-# With scan_en free in the layout flow, it switches only at the shift clock,
-# which is slower than five operating periods. Its hold check stays on the
-# launching edge so that the shift paths keep their hold repair.
+# With scan_en free in the layout flow, it and the scan inputs switch only at
+# the shift clock, which is slower than five operating periods. Their hold
+# check stays on the launching edge so that the shift paths keep their hold
+# repair, which would otherwise fight the operating period's setup.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold  -from [get_ports scan_en]
+    set_multicycle_path 5 -setup -from [get_ports scan_in*]
+    set_multicycle_path 4 -hold  -from [get_ports scan_in*]
 }

@@ -27,6 +27,9 @@ proc cell_area {block} {
 # Both corners are loaded, so every hold buffer is judged at SS and FF. The
 # memories' inputs ask for about 50 ps of hold at every corner, which the
 # margin comes on top of.
+# The kit's delay cells (HB*xp67) are barred from synthesis with the other
+# weak cells, but each stands in for two or three buffers on a hold path.
+unset_dont_use [get_lib_cells */HB*xp67_*]
 set area_before [cell_area $block]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
