@@ -16,6 +16,9 @@ SCAN_SIM           = poppy sim --top scan_shift_tb -nospecify --threads $(CHECKS
 SCAN_SIM_PARTITION = $(SCAN_SIM) -G CHAINS=4 +define+SCAN_DUT=prach_partition
 SCAN_SIM_TOP       = $(SCAN_SIM) -G CHAINS=36 +define+SCAN_DUT=dunefield_prach
 
+# Two-state build of the spine's picker bench, as the sign-off's benches run
+PICKER_SIM = poppy verilate --binary -j 1
+
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
