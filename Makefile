@@ -199,7 +199,7 @@ $(BUILD)/memories/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/memory_views.py
 	$(PYTHON) scripts/memory_views.py --out $(BUILD)/memories $<
 
 .PHONY: ci ci-model ci-checks ci-checks-partition ci-checks-top ci-top
-ci: ci-model check-bump-sources ci-checks ci-partition ci-top
+ci: ci-model check-bump-sources check-picker ci-checks ci-partition ci-top
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -14,9 +14,12 @@ from check_netlist import CheckError, Graph, flop_output, lef_files, read_lef, r
 PASS_BITS = 528
 PASS_STAGES = 3
 PARTITIONS = 8
+ROWS = 4
 POWER_BITS = 35
-POWER_STAGES = 3
-ADDER_REGISTER = re.compile(r"^u_power_combiner[./]input_(data|valid)(?:\[(\d+)\])?")
+BEAT_BITS = 36
+ADDER_LIMIT = 4
+ROW_REGISTER = re.compile(r"^g_row\[(\d+)\][./]u_return[./](data|control)_out\[(\d+)\]")
+SUM_REGISTER = re.compile(r"^u_eigen_combiner[./](?:total_data\[(\d+)\]|(power_total))")
 SEARCH_DEPTH = 8
 
 
@@ -55,10 +58,11 @@ def trace_back(graph, net, stop_at_flop=False):
 
 
 # ----------------------------------------------------------------------------
-# Forward search for the adder's input register
+# Forward search for the row and sum registers
 # ----------------------------------------------------------------------------
 def register_depths(graph, net):
-    reached = set()
+    rows = set()
+    sums = set()
     seen = set()
     frontier = [(net, 0)]
     while frontier:
@@ -73,10 +77,14 @@ def register_depths(graph, net):
             if kind == "flop":
                 if pin != "D":
                     continue
-                match = ADDER_REGISTER.match(load)
+                match = SUM_REGISTER.match(load)
                 if match:
-                    reached.add((depth + 1, match.group(1), match.group(2)))
+                    field, position = ("valid", None) if match.group(2) else ("data", int(match.group(1)))
+                    sums.add((depth + 1, field, position))
                     continue
+                match = ROW_REGISTER.match(load)
+                if match:
+                    rows.add((depth + 1, int(match.group(1)), match.group(2), int(match.group(3))))
                 if depth + 1 < SEARCH_DEPTH:
                     output, _ = flop_output(graph, load)
                     frontier.append((graph.net_of(load, output), depth + 1))
@@ -86,7 +94,22 @@ def register_depths(graph, net):
                 for out_pin in connections:
                     if pins[out_pin]["direction"] == "output":
                         frontier.append((graph.net_of(load, out_pin), depth))
-    return reached
+    return rows, sums
+
+
+def sum_order(item):
+    depth, field, position = item
+    return depth, field, -1 if position is None else position
+
+
+# Each row register holds the west partition's beat in its low half and the
+# east partition's in its high half, and the valid bits in that order at 2
+# and 3 of its control field.
+def expected_row(index, bit):
+    side = index // ROWS
+    if bit == "power_valid":
+        return index % ROWS, "control", 2 + side
+    return index % ROWS, "data", side * BEAT_BITS + int(bit[11:-1])
 
 
 def main():
@@ -100,6 +123,8 @@ def main():
 
     lines = []
     failures = []
+    row_depths = set()
+    sum_depths = set()
     try:
         library = read_lef(lef_files(args.platform, [args.partition_lef]))
 
@@ -129,9 +154,12 @@ def main():
         # ------------------------------------------------------------------
         # Partition output registers
         # ------------------------------------------------------------------
+        # Bit 35 of power_data is not carried by the top, because P[n] fits
+        # in 35 bits.
+        stream_bits = ["power_valid"] + [f"power_data[{index}]" for index in range(POWER_BITS)]
         partition = Graph(read_verilog([args.partition_netlist]), "prach_partition", library)
         output_registers = 0
-        for bit in ["power_valid"] + [f"power_data[{index}]" for index in range(POWER_BITS)]:
+        for bit in stream_bits:
             if bit not in partition.ports:
                 raise CheckError(f"partition has no port {bit}")
             source, flops, _, _ = trace_back(partition, partition.find(bit), stop_at_flop=True)
@@ -141,35 +169,70 @@ def main():
                 failures.append(f"partition {bit}: driven by {source}, not a register")
 
         # ------------------------------------------------------------------
-        # Power streams into the adder's input register
+        # Power streams into the row registers and the full sum
         # ------------------------------------------------------------------
-        lines.append("Power streams, flops from each partition's output register to the adder's input register")
-        lines.append(f"  {'instance':<16}{'bits':>6}{'registered':>12}{'flops':>8}{'reached':>9}")
-        stream_depths = set()
+        results = {}
         for index in range(PARTITIONS):
             instance = f"u_partition_{index}"
             if instance not in top.instances:
                 raise CheckError(f"top has no instance {instance}")
-            depths = set()
-            reached = 0
-            bits = ["power_valid"] + [f"power_data[{bit}]" for bit in range(POWER_BITS)]
-            for bit in bits:
+            for bit in stream_bits:
                 net = top.net_of(instance, bit)
-                found = register_depths(top, net) if net else set()
-                bit_depths = {depth for depth, _, _ in found}
-                depths |= bit_depths
-                expected_index = None if bit == "power_valid" else str(index * POWER_BITS + int(bit[11:-1]))
-                names = {(field, position) for _, field, position in found}
-                right_place = ("valid", None) in names if bit == "power_valid" else ("data", expected_index) in names
-                if bit_depths != {POWER_STAGES} or not right_place:
-                    failures.append(f"{instance}/{bit}: reaches the adder register at {sorted(found)}")
+                results[index, bit] = register_depths(top, net) if net else (set(), set())
+
+        # Depths shared by most bits, against which each bit is judged
+        row_counts = Counter(depth for rows, _ in results.values() for depth in {depth for depth, *_ in rows})
+        sum_counts = Counter(depth for _, sums in results.values() for depth in {depth for depth, *_ in sums})
+        row_depth = row_counts.most_common(1)[0][0] if row_counts else None
+        sum_depth = sum_counts.most_common(1)[0][0] if sum_counts else None
+
+        lines.append("Power streams, flops from each partition's output register")
+        lines.append(f"  {'instance':<16}{'bits':>6}{'registered':>12}{'row':>6}{'sum':>6}{'reached':>9}")
+        for index in range(PARTITIONS):
+            instance = f"u_partition_{index}"
+            instance_rows = set()
+            instance_sums = set()
+            reached = 0
+            for bit in stream_bits:
+                rows, sums = results[index, bit]
+                bit_rows = {depth for depth, *_ in rows}
+                bit_sums = {depth for depth, *_ in sums}
+                instance_rows |= bit_rows
+                instance_sums |= bit_sums
+                places = {(row, field, position) for _, row, field, position in rows}
+                totals = {(field, position) for _, field, position in sums}
+                if bit == "power_valid":
+                    right_sum = totals == {("valid", None)}
+                else:
+                    weights = [position for field, position in totals if field == "data"]
+                    right_sum = len(weights) == len(totals) > 0 and min(weights) == int(bit[11:-1])
+                shown_rows = ", ".join(f"g_row[{row}].u_return.{field}_out[{position}] after {depth}"
+                                       for depth, row, field, position in sorted(rows)) or "none"
+                shown_sums = ", ".join(f"total_data[{position}] after {depth}" if field == "data"
+                                       else f"power_total after {depth}"
+                                       for depth, field, position in sorted(sums, key=sum_order)[:3]) or "none"
+                if places != {expected_row(index, bit)} or bit_rows != {row_depth}:
+                    failures.append(f"{instance}/{bit}: row registers reached {shown_rows}")
+                elif not right_sum or bit_sums != {sum_depth}:
+                    failures.append(f"{instance}/{bit}: sum register reached {shown_sums}")
                 else:
                     reached += 1
-            stream_depths |= depths
-            shown = ",".join(str(depth) for depth in sorted(depths)) or "none"
-            lines.append(f"  {instance:<16}{len(bits):>6}{output_registers:>12}{shown:>8}{reached:>9}")
-        if len(stream_depths) != 1:
-            failures.append(f"streams reach the adder after {sorted(stream_depths)} flops")
+            row_depths |= instance_rows
+            sum_depths |= instance_sums
+            row_shown = ",".join(str(depth) for depth in sorted(instance_rows)) or "none"
+            sum_shown = ",".join(str(depth) for depth in sorted(instance_sums)) or "none"
+            lines.append(f"  {instance:<16}{len(stream_bits):>6}{output_registers:>12}"
+                         f"{row_shown:>6}{sum_shown:>6}{reached:>9}")
+
+        # The limit counts flops up to the inputs of the adder that forms
+        # the full sum, so the sum's own register may lie one deeper.
+        if len(row_depths) != 1:
+            failures.append(f"streams reach the row registers after {sorted(row_depths)} flops")
+        if len(sum_depths) != 1:
+            failures.append(f"streams reach the full sum after {sorted(sum_depths)} flops")
+        elif max(sum_depths) - 1 > ADDER_LIMIT:
+            failures.append(f"streams reach the last adder after {max(sum_depths) - 1} flops, "
+                            f"limit {ADDER_LIMIT}")
     except CheckError as error:
         failures.append(str(error))
 
@@ -185,7 +248,9 @@ def main():
         print(f"check-passthrough: FAIL ({len(failures)} faults, first: {failures[0]})")
         return 1
     print(f"check-passthrough: PASS ({PASS_BITS} bits through {PASS_STAGES} flops, "
-          f"{PARTITIONS} power streams reach the adder after {POWER_STAGES} flops)")
+          f"{PARTITIONS} power streams reach the row registers after {min(row_depths)} flops "
+          f"and the full sum after {min(sum_depths)}, the last adder after {min(sum_depths) - 1}, "
+          f"limit {ADDER_LIMIT})")
     return 0
 
 

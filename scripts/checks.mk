@@ -42,7 +42,7 @@ checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_
 
 .PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
         check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
-        check-partition-clocks check-hold check-cells
+        check-partition-clocks check-hold check-cells check-picker
 
 define newline
 
@@ -53,7 +53,7 @@ endef
 CHECKS_DESIGN ?= design.json
 
 checks: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
-        check-partition-clocks check-hold check-cells
+        check-partition-clocks check-hold check-cells check-picker
 
 # ============================================================================
 # Four-state simulation
@@ -177,3 +177,27 @@ check-cells:
 	$(PYTHON) scripts/check_cells.py --platform $(PLATFORM_DIR) --lefs $(CHECKS_PARTITION_LEF) \
 	    --level $(PARTITION)=$(call checks_def,$(PARTITION)):8 $(TOP)=$(call checks_def,$(TOP)) \
 	    --table $(CHECKS_DIR)/cells.txt
+
+# ============================================================================
+# Candidate picker
+# ============================================================================
+# The combiner, picker and divider of the spine against the model, on the
+# directed streams and PICKER_COUNT random ones. PICKER_RTL can point at
+# another copy of the three files.
+PICKER_DIR     ?= $(CHECKS_DIR)/picker
+PICKER_RTL     ?= rtl
+PICKER_SEED    ?= 1
+PICKER_COUNT   ?= 2000
+PICKER_SOURCES  = tb/candidate_picker_tb.sv \
+                  $(addprefix $(PICKER_RTL)/,candidate_picker.sv power_combiner.sv spine_divider.sv)
+
+.PHONY: check-picker
+check-picker:
+	rm -rf $(PICKER_DIR)
+	mkdir -p $(PICKER_DIR)
+	$(PYTHON) model/make_picker_streams.py --out $(PICKER_DIR) --count $(PICKER_COUNT) --seed $(PICKER_SEED)
+	$(PICKER_SIM) --timescale 1ns/1ps --top-module candidate_picker_tb -Mdir $(PICKER_DIR)/build \
+	    $(PICKER_SOURCES) > $(PICKER_DIR)/build.log 2>&1 \
+	    || { tail -20 $(PICKER_DIR)/build.log; echo "check-picker: FAIL (build, see $(PICKER_DIR)/build.log)"; exit 1; }
+	$(PYTHON) scripts/check_picker.py --work $(PICKER_DIR) --log $(PICKER_DIR)/simulation.log \
+	    -- $(PICKER_DIR)/build/Vcandidate_picker_tb
