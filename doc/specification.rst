@@ -110,24 +110,22 @@ The memories stay eight 256 x 32 single-port and two 128 x 64 1R1W memories a
 partition, and BUTTERFLY_UNITS stays 1.
 
 The partition's units are listed in the following table with their cells at
-synthesis. The release 2.0 figures are those of the merged RTL synthesized
-alone, before scan and layout, and placement adds about 9% (run R14).
+synthesis. The release 2.0 figures are those of the merged RTL (run R15),
+before scan and layout. Placement adds about 10% (runs R14 and R15).
 
-================== ======== ============= ============= ========= ===========
-Unit               Plan     Release 1.1   Release 2.0   Cycles    Worst stage
-                   (cells)  cells (regs)  cells (regs)  added     (gates)
-================== ======== ============= ============= ========= ===========
-sample_loader      2,500    5,338 (768)   2,025 (193)   -4        19
-ifft_engine        5,000    5,119 (731)   1,934 (306)   0         18
-shared multiplier  none     none          2,819 (204)   0         17
-power_streamer     3,500    7,197 (735)   2,367 (292)   +772      23
-covariance_engine  4,000    9,672 (1,239) 3,572 (253)   +1,275    21
-eigen_engine       5,000    10,644        5,832 (1,036) +6,418    22
-                            (1,691)
-partition_control  4,000    3,040 (1,116) 3,183 (1,116) 0         short
-Total              24,000   41,053        21,748        +8,461
-                            (6,280)       (3,400)
-================== ======== ============= ============= ========= ===========
+================== ======== ============== ============== ========= ===========
+Unit               Plan     Release 1.1    Release 2.0    Cycles    Worst stage
+                   (cells)  cells (regs)   cells (regs)   added     (gates)
+================== ======== ============== ============== ========= ===========
+sample_loader      2,500    5,338 (768)    2,046 (193)    -4        19
+ifft_engine        5,000    5,119 (731)    1,931 (306)    0         18
+shared_multiplier  none     none           2,833 (204)    0         17
+power_streamer     3,500    7,197 (735)    2,306 (292)    +772      23
+covariance_engine  4,000    9,672 (1,239)  3,624 (253)    +1,275    21
+eigen_engine       5,000    10,644 (1,691) 5,848 (1,036)  +6,418    22
+partition_control  4,000    3,040 (1,116)  3,176 (1,116)  0         short
+Total              24,000   41,053 (6,280) 21,787 (3,400) +8,461
+================== ======== ============== ============== ========= ===========
 
 The changes are the following.
 
@@ -181,7 +179,7 @@ The changes are the following.
    second and third users of the covariance memories' ports, behind the
    covariance engine.
 
-The eigen engine misses its 5,000-cell plan by about 800 cells. The
+The eigen engine misses its 5,000-cell plan by about 850 cells. The
 multiplier and the 560 ring bits alone take about 2,100, and a multiplier of
 half the width would add about 10,000 cycles. Every register in this flow
 costs about two cells, because the scan flop has only an inverting output and
@@ -231,8 +229,8 @@ neighbours to follow the stream.
 The longest new stages are the multipliers of the eigen engine (22 gates)
 and the covariance engine (21), and the power streamer's accumulator (23),
 all within the 25 gates of section 4. The worst slack of
-the partition by the synthesis estimate is -67 ps against -120 ps in release
-1.1, and of the top -67 ps against -126 ps.
+the partition by the synthesis estimate is -41 ps against -120 ps in release
+1.1, and of the top -67 ps against -126 ps (run R15).
 
 3. Occasion schedule and throughput
 ===================================
@@ -262,7 +260,8 @@ Total per occasion (estimate)                    27,831       36,292
 Measured, run test=workload                      27,878 (R14) 36,282
 ================================================ ============ ============
 
-The release 2.0 figures come from the merged RTL in the top testbench. Its
+The release 2.0 figures come from the merged RTL in the top testbench (run
+R15). Its
 load ends four cycles earlier because the loader's pipeline is shorter, and
 the spine's picker and detector save 57 cycles between them, which the
 estimate leaves out. The eigen phase of release 2.0 takes the same 15,287
@@ -362,25 +361,28 @@ Core at 54%                                               13,539
 Outline, 430 rows of 0.27 um and 2,150 sites of 0.054 um  116.1 x 116.1
 ========================================================= ===============
 
-The outline of 116.1 x 116.1 um gives 54.2% on the estimate. At RTL freeze the
-outline is computed again in the same way from the frozen netlist, which has
-41,053 cells (about 0.22 um2 a cell once scan flops are swapped in), and is
-then fixed. The frozen outline is derived in the following table from the
-placed partition of run R02.
+The outline of 116.1 x 116.1 um gives 54.2% on the estimate. At each RTL
+freeze the outline is computed again in the same way from the frozen
+netlist, with every register counted at the size of its scan flop and the
+taps counted ahead, and is then fixed. Release 1.0's netlist of 41,053
+cells gave 133.434 x 133.38 um of core and a die of 135.594 x 135.54 um.
+Release 2.0's frozen netlist (commit 0d533a2) gives the outline derived in
+the following table.
 
 ========================================================= ===============
 Item                                                      um2
 ========================================================= ===============
-Macros and taps (fixed instances)                         3,437.4
-Cells after scan swap, repair and legalization            6,225.4
-Total                                                     9,662.8
-Core at 54% (133.434 x 133.38 um)                         17,797.4
-Die with a 1.08 um margin (135.594 x 135.54 um)           18,378.4
+Memories, 8 x 8.36 x 42.0 + 2 x 8.36 x 33.6               3,370.8
+Cells, 21,787 at their scan size (0.146 um2 a cell)       3,174.3
+Taps, about 2,610 counted ahead at 0.029 um2              76.1
+Total                                                     6,621.2
+Core at 54%, snapped to sites and rows (110.7 x 110.7 um) 12,254.5
+Die with a 1.08 um margin (112.86 x 112.86 um)            12,737.4
 ========================================================= ===============
 
-The frozen outline gives 54.3% after placement and 55.8% after the clock
-tree, hold repair and routing (run R03). It is 17 um wider than planned
-because the frozen netlist holds 71% more cells than the plan's 24,000.
+After placement, the clock tree, hold repair and routing the core holds 55%
+(run R15), and the routed partition holds 23,912 cells without taps, fill
+and memories, against the specification's 24,000.
 
 5.2 Partition layout
 --------------------

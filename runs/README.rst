@@ -42,12 +42,17 @@ R14    dunefield_prach  sign-off     +18.8      0        +6.1      0         0  
 R14    dunefield_prach  ECO sign-off +18.0      0        +5.9      0         0     5,093
 R14    both, flat       own checks   +8.9       0        +6.1      -         -     57,132 (5)
 R14    both, flat (6)   own checks   +12.6      0        +5.9      -         -     57,169 (5)
+R15    prach_partition  synthesis    -41 (1)    -        -         -         -     6,229 (2)
+R15    dunefield_prach  synthesis    -67 (1)    -        -         -         -     -
+R15    prach_partition  final (7)    +0.8       0        +0.2      0         0     6,770 (2)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
 (3) before hold repair. (4) the DRC deck was stopped after 63 of 378
 windows. (5) all cells of the block, eight partitions and the spine.
-(6) on the noise-floor ECO's layout of the top.
+(6) on the noise-floor ECO's layout of the top. (7) release 2.0's RTL in a
+scratch checkout, with the delay cells and the scan inputs' shift timing,
+the third of three trial layouts.
 The DRC column counts markers in rules that stock blocks do not break, on
 the windows that the deck ran.
 
@@ -83,12 +88,22 @@ the windows that the deck ran.
 - ``r14_release.rst``: the release 1.1 run at one commit, with the whole and
   release runs of all three configurations, the own checks and the
   hand-off.
+- ``r15_area_recovery.rst``: release 2.0's RTL against both benches and the
+  mutants, and three trial layouts of its partition that settled hold
+  repair.
 
 3. RTL freeze
 =============
 
-The RTL is frozen at commit 0b040e5, the last commit that changed ``rtl/``.
+Release 1.0's RTL is frozen at commit 0b040e5, the last commit that changed
+``rtl/`` before it.
 The routed partition of R03 and its own checks (flat timing, clock arrival
 table, cell shares, scan shift, four-state run) called for no RTL change.
 From freeze on, coverage runs in CI, and a later RTL change needs a reason
 from a report, a review or a failing test.
+
+Release 2.0 declares its own RTL freeze at commit 0d533a2, whose RTL passed
+both benches and the mutants and whose partition laid out within the
+specification's 24,000 cells in run R15. The partition's outline is fixed
+from that netlist at 54% (112.86 x 112.86 um). A later RTL change again
+needs a reason from a report, a review or a failing test.

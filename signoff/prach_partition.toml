@@ -77,3 +77,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Release 2.0's outline, fixed at its RTL freeze from 54% utilization:
+# 112.86 x 112.86 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 12738
