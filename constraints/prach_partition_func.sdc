@@ -65,4 +65,12 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_multicycle_path 4 -hold  -from [get_ports scan_en]
     set_multicycle_path 5 -setup -from [get_ports scan_in*]
     set_multicycle_path 4 -hold  -from [get_ports scan_in*]
+} else {
+    # Scan data is never captured at speed. With scan_en held low by the case
+    # analysis above, every scan flop selects D, so nothing that enters at
+    # scan_in reaches a register output in this mode, and its setup gets a
+    # second cycle as at the top. The partition bench changes scan_in at
+    # every edge of every run. Hold stays on the launching edge.
+    set_multicycle_path 2 -setup -from [get_ports scan_in*]
+    set_multicycle_path 1 -hold  -from [get_ports scan_in*]
 }

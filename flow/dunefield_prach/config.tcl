@@ -33,7 +33,7 @@ set tap_distance        25
 
 # Pass-through stage bands: height, and distance of the north and south
 # bands from the centre band
-set stage_band          10.0
+set stage_band          14.0
 set stage_reach         230.0
 
 # ----------------------------------------------------------------------------

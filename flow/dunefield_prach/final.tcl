@@ -9,6 +9,24 @@ source flow/common/open.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Routed timing repair
+# ----------------------------------------------------------------------------
+# Hold on the extracted wires, as sign-off reads it. The pass-through's scan
+# paths run between neighbouring flops of one stage band, where hold repair
+# before routing was left a fraction of a picosecond short at FF.
+set extraction_rules $platform_dir/rcx_patterns.rules
+dict for {layer resistance} $mesh_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+repair_routed_timing \
+    -setup_margin 0 \
+    -hold_margin  2 \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+set markers [finish_route]
+puts "Final: $markers router markers left after mending"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 filler_placement $fill_cells

@@ -117,8 +117,9 @@ source flow/common/scan_swap.tcl
 # ----------------------------------------------------------------------------
 # Each stage is held to a band of the spine, the centre stage level with the
 # die's centre and the north and south stages the reach away from it. A hop
-# then runs at most reach plus band along the spine (240 um), which leaves
-# 10 um of the 250 um limit for the step across it.
+# then runs at most reach plus band along the spine (244 um), which leaves
+# 6 um of the 250 um limit for the step across it. The band is wide enough
+# for the stage's 528 registers and the hold cells beside them.
 set band   [ord::microns_to_dbu $stage_band]
 set reach  [ord::microns_to_dbu $stage_reach]
 set centre [expr {$die_height / 2}]

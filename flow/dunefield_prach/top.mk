@@ -61,7 +61,7 @@ top-signoff-layout: top-final memory-views
 # ----------------------------------------------------------------------------
 # The sign-off drop analysis feeds the grid at the bumps of the SoC's array.
 # The straps' first centres follow the M8 and M9 mesh offset of the grid.
-BUMP_ARGS := --die 311.202 581.04 --pitch 40 --pad 16 --bump VDD=20,20 VSS=40,40 \
+BUMP_ARGS := --die 265.734 490.05 --pitch 40 --pad 16 --bump VDD=20,20 VSS=40,40 \
              --strap VDD=6 VSS=2 --strap-pitch 8 --strap-width 1.6 --points 3 --point-step 5 \
              --config $(SIGNOFF_$(TOP))
 

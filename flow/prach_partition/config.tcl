@@ -23,9 +23,10 @@ set block_lefs          {}
 # Floorplan
 # ----------------------------------------------------------------------------
 # The outline follows the cells at the planned utilization until RTL freeze,
-# when core_size takes the frozen width and height in um.
+# when core_size takes the frozen width and height in um. Release 2.0's
+# frozen netlist gives 110.7 um at 54%.
 set core_utilization    0.54
-set core_size           {}
+set core_size           {110.700 110.700}
 set core_margin         1.08
 set macro_channel       4.0
 set macro_halo          1.0

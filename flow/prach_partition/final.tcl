@@ -25,6 +25,30 @@ repair_routed_timing \
     -extract_args [list -ext_model_file $extraction_rules] \
     -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
+# The repair can leave a buffer or delay cell whose loads it has moved to
+# another driver. Such a cell and the wire behind it are taken out, since it
+# serves nothing and its open wire fails the slew limit.
+set idle_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend idle_cells [list $inst $net]
+        }
+    }
+}
+foreach entry $idle_cells {
+    lassign $entry inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "Final: [llength $idle_cells] buffers without loads taken out"
+
+# The repair's incremental routes can leave a marker, such as a short
+set markers [finish_route]
+puts "Final: $markers router markers left after mending"
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

@@ -32,6 +32,10 @@ proc cell_area {block} {
 unset_dont_use [get_lib_cells */HB*xp67_*]
 set area_before [cell_area $block]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# A delay cell on a net with several loads can give edges slower than the
+# kit's 320 ps limit at SS, which sign-off's electrical check reads.
+repair_design
 detailed_placement
 check_placement -verbose
 connect_supplies $block
