@@ -201,3 +201,19 @@ check-picker:
 	    || { tail -20 $(PICKER_DIR)/build.log; echo "check-picker: FAIL (build, see $(PICKER_DIR)/build.log)"; exit 1; }
 	$(PYTHON) scripts/check_picker.py --work $(PICKER_DIR) --log $(PICKER_DIR)/simulation.log \
 	    -- $(PICKER_DIR)/build/Vcandidate_picker_tb
+
+# ============================================================================
+# Cells by unit
+# ============================================================================
+# Cells, registers and cell area of each unit, at synthesis and as placed,
+# for the run records. Cells that a layout step adds are counted by step.
+UNIT_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+.PHONY: report-units
+report-units:
+	mkdir -p $(CHECKS_DIR)
+	$(foreach level,$(PARTITION) $(TOP), \
+	    $(PYTHON) scripts/unit_cells.py --netlist $(BUILD)/$(level)/synth.v --lef $(UNIT_LEFS) \
+	        --table $(CHECKS_DIR)/units_$(level)_synthesis.txt && \
+	    $(PYTHON) scripts/unit_cells.py --def $(call checks_def,$(level)) --lef $(UNIT_LEFS) \
+	        --table $(CHECKS_DIR)/units_$(level)_placed.txt &&) true
