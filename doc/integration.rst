@@ -27,8 +27,9 @@ occasion's 8,898 words at no less than one word every 2.32 cycles on
 average (one every 3.26 cycles in release 1.1). The SoC must hold the front
 end to that rate.
 
-The die is 311.202 x 581.040 um, fixed at RTL freeze from the partition
-outline of 135.594 x 135.540 um (the specification, section 5.3). The block
+The die is 265.734 x 490.050 um, fixed at release 2.0's RTL freeze from the
+partition outline of 112.860 x 112.860 um (the specification, section 5.3).
+Release 1.1's die was 311.202 x 581.040 um. The block
 uses M1 to M7 for signals and M8 and M9 for its supply mesh, so the SoC
 routes nothing across it. The partition routes on M1 to M5.
 
@@ -40,7 +41,7 @@ routes nothing across it. The partition routes on M1 to M5.
 from its final stage, and the top's from its own final stage. The
 netlists and parasitics come from the whole sign-off runs
 ``build/signoff/prach_partition_full`` and
-``build/signoff/dunefield_prach_eco_full``. A sign-off run is started only where
+``build/signoff/dunefield_prach_full``. A sign-off run is started only where
 its outputs are missing, so ``make signoff`` must be run again after a layout
 changes. The hand-off stops if a run's layout differs from the level's
 current ``final.def`` in die area, component count or content, or if a
@@ -109,38 +110,38 @@ the placed outline in DEF terms.
 ============== ========== ========== =========== =====================
 Instance       x (um)     y (um)     Orientation Scan chains
 ============== ========== ========== =========== =====================
-u_partition_0  0.000      440.928    FN          4 to 7
-u_partition_1  0.000      295.392    FN          8 to 11
-u_partition_2  0.000      149.856    FN          12 to 15
+u_partition_0  0.000      372.816    FN          4 to 7
+u_partition_1  0.000      249.984    FN          8 to 11
+u_partition_2  0.000      127.152    FN          12 to 15
 u_partition_3  0.000      4.320      FN          16 to 19
-u_partition_4  175.608    440.928    N           20 to 23
-u_partition_5  175.608    295.392    N           24 to 27
-u_partition_6  175.608    149.856    N           28 to 31
-u_partition_7  175.608    4.320      N           32 to 35
+u_partition_4  152.874    372.816    N           20 to 23
+u_partition_5  152.874    249.984    N           24 to 27
+u_partition_6  152.874    127.152    N           28 to 31
+u_partition_7  152.874    4.320      N           32 to 35
 ============== ========== ========== =========== =====================
 
-Every signal pin of the block lies within the spine, between x = 135.66 and
-175.51 um. The pins are listed in the following table by edge, from west to
+Every signal pin of the block lies within the spine, between x = 112.908
+and 152.848 um. The pins are listed in the following table by edge, from west to
 east where a group is interleaved with others.
 
 ============== ===== ===== ===== ===================== ====================
 Pins           Edge  Layer Count x (um)                Order
 ============== ===== ===== ===== ===================== ====================
-pass_in        north M5    528   135.660 to 175.500    bit i at 135.660 +
+pass_in        north M5    528   112.908 to 152.748    bit i at 112.908 +
                                                        0.048 i
-scan_in        north M7    36    135.696 to 175.504    spread over the edge
-ingress_data   north M7    64    146.448 to 157.712
-ingress_valid  north M7    1     152.592
-ingress_ready  north M7    1     152.720
-scan_en        north M7    1     155.280
-core_clk       north M7    1     155.600
-core_rst_n     north M7    1     155.792
-pass_out       south M5    528   135.660 to 175.500    bit i at 135.660 +
+scan_in        north M7    36    112.912 to 152.848    spread over the edge
+ingress_data   north M7    64    127.248 to 137.872
+scan_en        north M7    1     129.808
+ingress_valid  north M7    1     132.368
+core_clk       north M7    1     132.880
+ingress_ready  north M7    1     134.928
+core_rst_n     north M7    1     135.696
+pass_out       south M5    528   112.908 to 152.748    bit i at 112.908 +
                                                        0.048 i
-scan_out       south M7    36    135.696 to 175.504    spread over the edge
-report_data    south M7    32    147.984 to 160.784
-report_ready   south M7    1     160.144
-report_valid   south M7    1     160.656
+scan_out       south M7    36    112.912 to 152.848    spread over the edge
+report_data    south M7    32    126.992 to 142.608
+report_ready   south M7    1     136.336
+report_valid   south M7    1     136.464
 ============== ===== ===== ===== ===================== ====================
 
 The pass_in and pass_out pins of bit ``i`` share one x position, so the SoC
@@ -177,7 +178,9 @@ Other rail                   at the centres of the grid's squares, 28.3 um
 Alignment                    VDD bump centres at (20 + 40 i, 20 + 40 j) um
                              from the die's south-west corner, VSS at
                              (40 + 40 i, 40 + 40 j) um
-Bumps                        112 VDD and 98 VSS, wherever a whole pad fits
+Bumps                        72 VDD and 72 VSS, wherever a whole pad fits
+                             on release 2.0's die (112 and 98 on release
+                             1.1's)
 Current per bump             3.4 mA on average, 6.6 mA over the SRAM bands
                              (estimate)
 Feed points for sign-off     three points along each M9 strap of the bump's
@@ -381,6 +384,8 @@ Release Commit  Run   Change
 1.0     3415a1d R10   first release
 1.1     51dc468 R14   noise floor in the detection rule, as an ECO on release
                       1.0's routed top (bits [20:16] of the configuration word)
+2.0     35d18bd R16   area taken back by architecture, with release 1.1's
+                      function and ports; new outline and die
 ======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
@@ -395,3 +400,26 @@ the top is synthesized and laid out with the noise floor from the start.
 The spine's scan chains 2 and 3 in release 1.1 hold the ECO's 36 registers
 (section 7), and a test program for release 1.0 must be regenerated for
 them.
+
+Release 2.0 keeps release 1.1's ports, word formats, detection rule and
+sequences, and the function is bit-exact with release 1.1's (the same
+vectors pass). What changes for an integrator is listed in the following
+table.
+
+=================== ==========================================================
+Item                Change in release 2.0
+=================== ==========================================================
+Outline             die 265.734 x 490.050 um in place of 311.202 x 581.040 um
+                    (section 1), partition 112.860 um square in place of
+                    135.594 x 135.540 um
+Pins                same names, layers, edges and order; x positions move with
+                    the narrower die (section 3)
+Occasion            36,282 cycles at one ingress word a cycle in place of
+                    27,878; the front end must deliver an occasion's words at
+                    one every 2.32 cycles or faster (section 1)
+Timing model        new Liberty views of the block and the partition, written
+                    from release 2.0's layouts; the port budgets are unchanged
+Power and supply    new figures (section 8) and a smaller bump array on the
+                    same 40 um grid (section 4)
+Scan                same 36 chains and ports; new chain lengths (section 7)
+=================== ==========================================================

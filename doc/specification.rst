@@ -35,13 +35,13 @@ listed in the following table.
 Figure                          Value                   Basis
 =============================== ======================= =====================
 Clock period                    0.888 ns (1.126 GHz)    target 1.125 GHz
-Cells, partition                41,053                  run R01 (plan 24,000)
-Cells, top level's own           14,000 (est.)           section 2
-Cells, whole block              206,000 (est.)          8 x 24,000 + 14,000 (plan)
+Cells, partition                21,787 (synthesis)      run R15, plan 24,000
+Cells, top level's own          17,066 (synthesis)      run R15, plan 14,000
+Cells, whole block              191,362 (synthesis)     8 x 21,787 + 17,066
 SRAM macros                     80                      8 x (8 + 2)
 Cycles per occasion             36,282                  section 3, limit 48,000
-Partition outline               135.6 x 135.5 um        section 5.1, frozen
-Die                             311.2 x 581.0 um        section 5.3, frozen
+Partition outline               112.86 x 112.86 um      section 5.1, frozen
+Die                             265.7 x 490.1 um        section 5.3, frozen
 Clock insertion delay           480 ps (budget)         limit 595 ps
 Clock skew                      80 ps (budget)          limit 100 ps
 Power at TT                     206 mW (est.)           section 9.1
@@ -392,17 +392,16 @@ clock pin lies at the middle of that edge. The profile memories and
 covariance memories stand in two rows along the north and south edges of the
 east part. Each row holds four profile memories and one covariance memory in
 R0 or MX, with their pins facing west into 4 um channels, so a row is 5 x
-8.36 + 5 x 4 = 61.8 um wide and 42 um tall. The band between the rows is
-61.8 x 32.1 um.
+8.36 + 5 x 4 = 61.8 um wide and 42 um tall. In release 2.0's core of 110.7
+um the band between the rows is about 61.8 x 24.7 um.
 
 Each region is sized from its cells' area to at most 65% density, and the
 first placement confirms it before the outline is fixed. The band takes only
-the inverse FFT engine and the registers on the memory side. Those are about
-5,000 cells and 880 scan flops, or 1,117 um2 in 1,984 um2 (56%, estimate).
-The power streamer and the covariance engine sit at the band's west mouth,
-and the sample loader, the eigen engine and partition_control between them
-and the port edge. The west part of 54.3 x 116.1 um then holds about 18,100
-cells, or 2,900 um2 in 6,304 um2 (46%, estimate). The partition routes on M1
+the inverse FFT engine, which in release 2.0 is 1,931 cells or 271.1 um2 in a
+region of 417 um2 at its east end. The shared multiplier, the power streamer
+and the covariance engine sit at the band's west mouth, and the sample
+loader, the eigen engine and partition_control between them and the port
+edge, in the west part of about 48.9 x 110.7 um. The partition routes on M1
 to M5, and its supply pins are its M5 straps.
 
 5.3 Die
@@ -424,24 +423,24 @@ Width           2 x 116.1 + 40                      272.2
 Height          4 x 116.1 + 3 x 10 + 2 x 4          502.4
 =============== =================================== ===========
 
-With the frozen partition outline of 135.594 x 135.54 um (section 5.1), the
-same construction gives a die of 311.202 x 581.040 um: two partitions and a
-40.014 um spine across, and four rows on a pitch of 145.536 um (9.996 um
-channels, rounded to the M4 pitch so that the partitions' pins stay on the
-top's tracks) with margins at the north and south edges. The planned figures
-that follow use the 116.1 um outline of the estimate.
+Release 1.0's frozen outline of 135.594 x 135.54 um gave a die of 311.202 x
+581.040 um. Release 2.0's outline of 112.86 x 112.86 um (section 5.1) gives
+a die of 265.734 x 490.050 um (130,224 um2): two partitions and a 40.014 um
+spine across, and four rows on a pitch of 122.832 um (9.972 um channels,
+rounded to the M4 pitch so that the partitions' pins stay on the top's
+tracks) with margins of 4.32 um at the north and south edges.
 
-The partition rows lie at the heights given in the following table,
-measured from the south edge of the die. The centre of the die (251.2 um)
-falls in the channel between rows 1 and 2.
+The partition rows of release 2.0 lie at the heights given in the following
+table, measured from the south edge of the die. The centre of the die
+(245.0 um) falls in the channel between rows 1 and 2.
 
 ====== ==================== ================= ============
 Row    Partitions           y (um)            Clock tap y
 ====== ==================== ================= ============
-0      u_partition_0, 4     382.3 to 498.4    440.35
-1      u_partition_1, 5     256.2 to 372.3    314.25
-2      u_partition_2, 6     130.1 to 246.2    188.15
-3      u_partition_3, 7     4.0 to 120.1      62.05
+0      u_partition_0, 4     372.8 to 485.7    429.25
+1      u_partition_1, 5     250.0 to 362.8    306.41
+2      u_partition_2, 6     127.2 to 240.0    183.58
+3      u_partition_3, 7     4.3 to 117.2      60.75
 ====== ==================== ================= ============
 
 The top routes signals on M1 to M7 and uses M8 and M9 for supply only.
@@ -452,25 +451,28 @@ The top routes signals on M1 to M7 and uses M8 and M9 for supply only.
 The spine holds, from north to south, the ingress port registers, the reset
 pipeline and the first pass-through stage, then at the centre the second
 stage, the power combiner, the candidate picker, the eigen combiner and the
-detector, and at the south end the third stage and the report queue. The
-three pass-through stages stand about 245 um apart. The pass_in and pass_out
+detector, and at the south end the third stage and the report queue. In
+release 2.0 the three pass-through stages stand 230 um apart, each 15 um
+from its die edge. The pass_in and pass_out
 pins of bit ``i`` share one x position. Planned at one pin a track on M5,
 each set takes 25.3 um of the spine's 40 um edge.
 
 The busiest horizontal cut through the spine lies between row 1 and the
-centre. The vertical wires that cross it are estimated in the following
-table. Every pass-through bit crosses every cut once.
+centre. The vertical wires that cross it in release 2.0 are estimated in the
+following table. Every pass-through bit crosses every cut once. The power
+and eigenvalue beats share one return path, on which rows 0 and 1 each send
+one pair sum of 37 bits with its valid bits.
 
 ======================================================== ==========
 Group                                                    Wires
 ======================================================== ==========
 Pass-through                                             528
 Samples, root, start, end and candidates, both ways      140 (est.)
-Power, eigenvalues and profile_free, 4 x (37 + 37 + 1)   300
+Pair sums, valid bits and profile_free, 2 x (37 + 3 + 2)  84
 Ingress from the north port registers to the router      66
 Reset, scan enable and scan chains                       30 (est.)
 Clock trunk at double width and spacing                  3
-Total                                                    about 1,070
+Total                                                    about 850
 ======================================================== ==========
 
 The vertical layers in M2 to M7 are M3, M5 and M7. Their tracks in 40 um are
@@ -486,9 +488,12 @@ M7     0.064      625      80%          500
 Total             2,569                 1,721
 ====== ========== ======== ============ ==================
 
-The busiest cut uses about 62% of the usable tracks (estimate). The margin is
-kept for the spine's own logic and for any hold buffers that still land
-there.
+The busiest cut uses about half of the usable tracks (estimate), against 62%
+in release 1.1. The spine keeps its width of 40 um for release 2.0's
+shorter die, because its width is set by the pass-through's 528 pins on M5
+(25.3 um) and by the cells that land in it, which are the spine's own logic,
+the repeaters of the 230 um pass-through hops and the hold repair of the
+spine-to-partition paths (section 4).
 
 6. Clocks
 =========
@@ -614,9 +619,10 @@ boundary. The numbering of the chains is given in the interface
 specification, section 2. The clock gates take scan_en as their test enable,
 so every engine clock runs during shift. SDFHx1 has only an inverting output,
 so a chain inverts its data once for every flop, and the scan shift
-simulation must allow for each chain's length. With about 4,800 flops a
-partition, a partition chain holds about 1,200 flops and shifts in 6 us
-(estimate).
+simulation must allow for each chain's length. Release 2.0's partition has
+3,400 flops, so a partition chain holds 850 and shifts in 4.3 us at 200 MHz.
+The spine's 5,497 flops make its four chains the longest, about 1,375 flops
+and 6.9 us each.
 
 9. Power
 ========
