@@ -452,8 +452,10 @@ The spine holds, from north to south, the ingress port registers, the reset
 pipeline and the first pass-through stage, then at the centre the second
 stage, the power combiner, the candidate picker, the eigen combiner and the
 detector, and at the south end the third stage and the report queue. In
-release 2.0 the three pass-through stages stand 230 um apart, each 15 um
-from its die edge. The pass_in and pass_out
+release 2.0 the three pass-through stages stand 210 um apart, each 35 um
+from its die edge. With 230 um the north stage stood 15 um from the edge,
+beyond the last row of VDD bumps, and the static drop of VDD there was
+1.72% against the top's share of 1.4% (run R16). The pass_in and pass_out
 pins of bit ``i`` share one x position. Planned at one pin a track on M5,
 each set takes 25.3 um of the spine's 40 um edge.
 

@@ -45,6 +45,8 @@ R14    both, flat (6)   own checks   +12.6      0        +5.9      -         -  
 R15    prach_partition  synthesis    -41 (1)    -        -         -         -     6,229 (2)
 R15    dunefield_prach  synthesis    -67 (1)    -        -         -         -     -
 R15    prach_partition  final (7)    +0.8       0        +0.2      0         0     6,770 (2)
+R16    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R16    dunefield_prach  sign-off     +33.3      0        +5.7      0         0     4,140
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -91,6 +93,8 @@ the windows that the deck ran.
 - ``r15_area_recovery.rst``: release 2.0's RTL against both benches and the
   mutants, and three trial layouts of its partition that settled hold
   repair.
+- ``r16_release_trial.rst``: a first release 2.0 run at one commit, stopped
+  once it had shown the stale record and the top's drop at the north edge.
 
 3. RTL freeze
 =============

@@ -1,18 +1,18 @@
 name,figure,value
-dunefield_prach,bench_occasion_cycles,27878
-dunefield_prach,cell_area_um2,5056.3
-dunefield_prach,core_area_um2,21729.4
-dunefield_prach,die_area_um2,180821
+dunefield_prach,bench_occasion_cycles,36282
+dunefield_prach,cell_area_um2,4138.5
+dunefield_prach,core_area_um2,18275.3
+dunefield_prach,die_area_um2,130223
 dunefield_prach,excepted_endpoints,144
 dunefield_prach,exceptions,5
-dunefield_prach,hold_slack_ns,0.006086
+dunefield_prach,hold_slack_ns,0.00553
 dunefield_prach,multicycles,3
 dunefield_prach,period_ns,0.888
-dunefield_prach,power_mw,226.913
-dunefield_prach,setup_slack_ns,0.018758
-dunefield_prach,synth_cells,21915
-dunefield_prach,timed_endpoints,37992
-dunefield_prach,wire_length_um,551088
+dunefield_prach,power_mw,23.2528
+dunefield_prach,setup_slack_ns,0.037557
+dunefield_prach,synth_cells,17206
+dunefield_prach,timed_endpoints,29777
+dunefield_prach,wire_length_um,426099
 dunefield_prach_eco,bench_occasion_cycles,27878
 dunefield_prach_eco,cell_area_um2,5093.14
 dunefield_prach_eco,core_area_um2,21729.4
@@ -27,15 +27,16 @@ dunefield_prach_eco,setup_slack_ns,0.018044
 dunefield_prach_eco,synth_cells,22215
 dunefield_prach_eco,timed_endpoints,38172
 dunefield_prach_eco,wire_length_um,554854
-prach_partition,cell_area_um2,6509.49
-prach_partition,core_area_um2,17797.4
-prach_partition,die_area_um2,18378.4
-prach_partition,excepted_endpoints,0
-prach_partition,exceptions,1
-prach_partition,hold_slack_ns,0.003325
+prach_partition,cell_area_um2,3342.16
+prach_partition,core_area_um2,12254.5
+prach_partition,die_area_um2,12737.4
+prach_partition,excepted_endpoints,8
+prach_partition,exceptions,3
+prach_partition,hold_slack_ns,0.000639
+prach_partition,multicycles,3
 prach_partition,period_ns,0.888
-prach_partition,power_mw,24.9879
-prach_partition,setup_slack_ns,0.003604
-prach_partition,synth_cells,41043
-prach_partition,timed_endpoints,32537
-prach_partition,wire_length_um,233728
+prach_partition,power_mw,23.0869
+prach_partition,setup_slack_ns,0.007664
+prach_partition,synth_cells,21777
+prach_partition,timed_endpoints,18156
+prach_partition,wire_length_um,159847

@@ -34,7 +34,7 @@ set tap_distance        25
 # Pass-through stage bands: height, and distance of the north and south
 # bands from the centre band
 set stage_band          14.0
-set stage_reach         230.0
+set stage_reach         210.0
 
 # ----------------------------------------------------------------------------
 # Grid and routing

@@ -117,9 +117,12 @@ source flow/common/scan_swap.tcl
 # ----------------------------------------------------------------------------
 # Each stage is held to a band of the spine, the centre stage level with the
 # die's centre and the north and south stages the reach away from it. A hop
-# then runs at most reach plus band along the spine (244 um), which leaves
-# 6 um of the 250 um limit for the step across it. The band is wide enough
-# for the stage's 528 registers and the hold cells beside them.
+# then runs at most reach plus band along the spine (224 um), which leaves
+# 26 um of the 250 um limit for the step across it. The band is wide enough
+# for the stage's 528 registers and the hold cells beside them. The reach
+# keeps the north stage 35 um inside the die edge, near the last row of VDD
+# bumps, because with it at 15 um the port buffers and the stage together
+# drew the edge's VDD rail 1.72% down.
 set band   [ord::microns_to_dbu $stage_band]
 set reach  [ord::microns_to_dbu $stage_reach]
 set centre [expr {$die_height / 2}]

@@ -21,7 +21,9 @@ proc overflow_count {report} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Any overflow stops the stage here, ahead of detailed routing.
+# Any overflow stops the stage here, ahead of detailed routing. The router
+# writes no report when nothing overflows, so an earlier run's is removed.
+file delete -force $build_dir/reports/congestion.rpt $build_dir/reports/congestion_repair.rpt
 dict for {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
