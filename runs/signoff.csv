@@ -8,7 +8,7 @@ dunefield_prach,exceptions,5
 dunefield_prach,hold_slack_ns,0.00553
 dunefield_prach,multicycles,3
 dunefield_prach,period_ns,0.888
-dunefield_prach,power_mw,23.2528
+dunefield_prach,power_mw,207.948
 dunefield_prach,setup_slack_ns,0.037557
 dunefield_prach,synth_cells,17206
 dunefield_prach,timed_endpoints,29777
