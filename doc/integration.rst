@@ -181,8 +181,9 @@ Alignment                    VDD bump centres at (20 + 40 i, 20 + 40 j) um
 Bumps                        72 VDD and 72 VSS, wherever a whole pad fits
                              on release 2.0's die (112 and 98 on release
                              1.1's)
-Current per bump             3.4 mA on average, 6.6 mA over the SRAM bands
-                             (estimate)
+Current per bump             4.1 mA on average on release 2.0's die
+                             (estimate, 207.95 mW at 0.70 V over 72 bumps
+                             a rail)
 Feed points for sign-off     three points along each M9 strap of the bump's
                              rail under its pad
 ============================ ================================================
@@ -273,13 +274,11 @@ scan_out   out   36    south   chain outputs
 ========== ===== ===== ======= ==============================================
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
-``u_partition_p``, and no chain crosses a partition boundary. A partition's
-chain holds 1,570 flops. In release 1.0 each spine chain holds 1,785; in
-release 1.1 the noise-floor ECO's 36 registers join the spine's chains 2 and
-3 (section 11), which then hold 1,791 and 1,815 flops, while chains 0 and 1
-keep 1,785 (scan shift check of run R14). The main line synthesizes the
-noise floor with the rest of the top, so its chains are rebalanced by the
-stitching. The scan flops have only an
+``u_partition_p``, and no chain crosses a partition boundary. In release
+2.0 a partition's chain holds 850 flops, and the spine's chains 0 to 2 hold
+1,374 flops and chain 3 holds 1,375 (scan shift check of run R18). Release
+1.1's partition chains held 1,570 flops and its spine chains 1,785 to 1,815,
+so a test program for release 1.1 must be regenerated. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
 In shift mode the scan ports of the block have budgets of 2.0 ns at 5.0 ns.
 The port registers are in the chains, so ingress_ready, report_valid,
@@ -305,8 +304,8 @@ and are estimates.
 ======================== ============== ====================================
 Item                     Power at TT    Source
 ======================== ============== ====================================
-One partition            24.99 mW       partition sign-off, run R08
-Whole block              226.9 mW       top sign-off, run R08, each partition
+One partition            23.09 mW       partition sign-off, run R18
+Whole block              207.95 mW      top sign-off, run R18, each partition
                                         at its own run's figure
 SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
 ======================== ============== ====================================

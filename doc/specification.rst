@@ -546,6 +546,14 @@ includes the SRAM clock pins and the spine flops. A table of clock arrival by
 sink class (partition flops, SRAM clock pins, spine flops) for each of the
 eight instances, at SS and FF, shows that the budget is met.
 
+Release 2.0's shorter die and smaller partition shorten both parts. The
+partition's own tree takes 184 ps at SS from its clock pin (115 ps at FF),
+and the whole domain 408 ps at SS with 33 ps of skew (263 ps and 33 ps at
+FF, run R18). The spine's leaf clusters of every row are delayed to the
+partitions' published insertion, so the gap between spine flops and
+partition flops does not widen toward the south pair: at SS the spine flops
+of rows 0 to 3 arrive within 9 ps of their target.
+
 7. Reset
 ========
 

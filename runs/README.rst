@@ -47,6 +47,11 @@ R15    dunefield_prach  synthesis    -67 (1)    -        -         -         -  
 R15    prach_partition  final (7)    +0.8       0        +0.2      0         0     6,770 (2)
 R16    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
 R16    dunefield_prach  sign-off     +33.3      0        +5.7      0         0     4,140
+R17    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R17    dunefield_prach  sign-off     +37.6      0        +5.5      0         0     4,139
+R18    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R18    dunefield_prach  sign-off     +37.6      0        +5.5      0         0     4,139
+R18    both, flat       own checks   +20.0      0        +5.5      -         -     30,876 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -95,6 +100,10 @@ the windows that the deck ran.
   repair.
 - ``r16_release_trial.rst``: a first release 2.0 run at one commit, stopped
   once it had shown the stale record and the top's drop at the north edge.
+- ``r17_release_record.rst``: a second release 2.0 run, whose top failed
+  only its record of power.
+- ``r18_release.rst``: the release 2.0 run at one commit, with the whole and
+  release runs of both configurations, the own checks and the hand-off.
 
 3. RTL freeze
 =============
