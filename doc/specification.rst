@@ -232,6 +232,94 @@ all within the 25 gates of section 4. The worst slack of
 the partition by the synthesis estimate is -41 ps against -120 ps in release
 1.1, and of the top -67 ps against -126 ps (run R15).
 
+2.2 Plan of release 2.1 for the top's own cells
+-----------------------------------------------
+
+Release 2.0 places 29,432 cells of the top's own (run R17), against the
+estimate of 14,000 in the requirements. ``make report-top-cells`` traces
+every cell that layout adds to the net that it serves and to the step and
+rule that added it (``scripts/top_cells.py``). On release 2.0's layout (run
+R18) it finds 12,230 added cells beside the 17,206 of synthesis:
+
+================================= ======= ==========================================
+Net class                         Cells   Largest parts
+================================= ======= ==========================================
+pass-through hops and ports       8,100   route stage 3,325, hold 2,159,
+                                          placement 1,560, port buffers 1,056
+ingress fan-out to the partitions 889
+candidate broadcast               704
+power/eigen return path           721
+report path                       524
+scan chains, scan_en, reset       1,055
+clock                             237
+================================= ======= ==========================================
+
+By step, the route stage's repair added 5,738 buffers that its log gives as
+"nets into or over blocks that need sharper edges": the router's own
+crosstalk cures, which act on any net that crosses or enters a partition,
+although only 78 nets have global routes over a partition. Electrical
+repair at placement added 2,800 buffers on 1,531 nets, 1,325 of them long
+wires. Hold repair added 2,371 cells, 2,112 of them on the 528 north stage
+inputs of the pass-through, whose pass_in ports have an input delay of 0 at
+the domain's mean clock arrival while the north stage's row was clocked
+about 30 ps after that mean. Synthesis writes 3,126 inverters that stand
+alone behind a register's inverting output, 1,584 of them in the
+pass-through, three for each bit, because the kit's scan flops have an
+inverting output only. The spine's rows are 19.5% full at placement, so the
+count follows wires and drive, not area.
+
+The repairs at placement estimate every wire with the platform's one signal
+wire setting, close to M3's resistance, so a net held to M6 and M7 was
+repaired as if it ran on M3; release 2.0's second attempt (hop nets held to
+M6 and M7) could not show any effect at placement for that reason. In this
+release each fix is judged at a stage whose parasitics see it: the estimates
+take the extraction rules, which give each layer its own resistance and
+capacitance.
+
+The fixes of release 2.1, written before its layout run, with the saving
+expected of each, are listed in the following table. Only the top changes;
+the partition keeps release 2.0's RTL, netlist, layout and views.
+
+===================================== ======================================== ===================
+Fix                                   Reason from the analysis                 Expected saving
+===================================== ======================================== ===================
+Route and placement repairs without   5,738 route-stage buffers and about 700  about 6,400 in all
+the crosstalk cures                   long-wire cuts at placement; no limit    classes, most on
+                                      of the specification asks for them       the pass-through
+Pass-through stages hold the bus      three inverters a bit behind the scan    1,056 inverters
+inverted (north, centre and south     flops' inverting outputs; one remains,   (synthesis)
+stage store ~pass_in, pass_in and     ahead of the north stage
+~pass_in)
+Hop registers (north and centre       a x1 scan flop drove each 210 um hop     about 1,000
+stages) as SDFHx4, hop nets on M5 to  through an inverter, with five or six    repeaters on the
+M7, estimates from the extraction     repeaters at SS                          hops
+rules
+North stage on a leaf driver of its   2,112 hold cells on the north stage      about 1,700 hold
+own, 30 ps ahead of its row at SS     inputs, where the row's clock is late    cells
+                                      against the input delay's reference
+===================================== ======================================== ===================
+
+The following candidates were judged and not taken:
+
+- Port buffers left off where a register stands at the pin: the sign-off's
+  electrical check asks for a buffer or pad at each port that switches.
+- Stored polarity of the picker, forwards and returns (about 1,540 lone
+  inverters at synthesis besides the pass-through's, 870 of them in the
+  picker): not taken in this release. Each unit's change rewrites its
+  registers' function and needs its own proof, bench and mutant runs; the
+  picker is also held by its check against the model. It stays the next
+  candidate, with at most about 1,500 cells to gain.
+- Units placed nearer the partitions: the spine is 40 um wide and each unit
+  already sits at the rows that it feeds; the ingress and candidate nets
+  reach all eight partitions from any place in the spine.
+- The ingress router's word registers clocked early as the north stage is:
+  42 endpoints with about 140 hold cells, whose downstream paths are short,
+  so an early clock would move the hold cells behind them.
+
+The expected result is about 19,000 to 20,000 cells of the top's own, still
+above 14,000, because synthesis alone writes about 16,100. Run R19 records
+what the layout gives.
+
 3. Occasion schedule and throughput
 ===================================
 
