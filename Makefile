@@ -49,7 +49,9 @@ include tools/flow.mk
 # the listed variables change. A stage reads the level's shared scripts and
 # its own, never the scripts of the other stages.
 target_scripts = $(addprefix flow/common/,views.tcl ir.tcl picture.tcl)
-level_sources = $(sort $(filter-out $(target_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc)))
+# The top's stages also take the router's settings from tools/.
+level_sources = $(sort $(filter-out $(target_scripts),$(wildcard flow/common/*.tcl flow/$(1)/*.tcl constraints/$(1)_*.sdc)) \
+                $(if $(filter $(TOP),$(1)),tools/layout_hooks.tcl))
 shared_sources = $(filter-out $(foreach stage,$(STAGES_$(1)),flow/$(1)/$(stage).tcl),$(level_sources))
 stage_sources = $(call shared_sources,$(1)) $(wildcard flow/$(1)/$(2).tcl)
 

@@ -58,6 +58,14 @@ set place_density       0.60
 set max_fanout          32
 set stitch_column       5.0
 
+# The pass-through's north and centre stages drive a hop of 210 um each.
+# They take the strongest scan flop, whose inverting output drives the hop
+# with no inverter behind it, and the hops route on the upper vertical layers,
+# whose resistance per micron is a fraction of M3's.
+set hop_registers       {u_pass_through[./](north|centre)_stage}
+set hop_flop            SDFHx4_ASAP7_75t_R
+set hop_layers          M5-M7
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -74,6 +82,13 @@ set delay_buffer        BUFx2_ASAP7_75t_L
 set delay_step          20
 set max_delay_chain     40
 set hold_margin         5
+
+# The north stage takes pass_in from its port with no logic between, against
+# an input delay counted from the domain's mean arrival. It has a leaf driver
+# of its own that arrives early_lead ps (SS) ahead of its row's spine flops,
+# so that the port's hold is met by the clock instead of by delay cells.
+set early_sinks         {u_pass_through[./]north_stage}
+set early_lead          30
 
 # ----------------------------------------------------------------------------
 # Routing and finish

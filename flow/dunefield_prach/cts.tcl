@@ -4,6 +4,8 @@
 
 set stage_input $::env(BUILD_DIR)/place.odb
 source flow/common/open.tcl
+source tools/layout_hooks.tcl
+layout_settings
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
@@ -63,6 +65,33 @@ for {set row 0} {$row < 4} {incr row} {
     lappend trunk_cells clock_leaf_$row $leaf_x  $tap_y($row)
 }
 
+# The early sinks all stand in one row's reach, whose tap also drives their
+# own leaf driver, on the other side of the trunk.
+proc nearest_row {y} {
+    global tap_y
+    set nearest 0
+    for {set row 1} {$row < 4} {incr row} {
+        if {abs($y - $tap_y($row)) < abs($y - $tap_y($nearest))} {
+            set nearest $row
+        }
+    }
+    return $nearest
+}
+set early_row -1
+foreach inst [$block getInsts] {
+    if {[regexp "^$early_sinks" [$inst getName]]} {
+        set row [nearest_row [pin_y [$inst findITerm CLK]]]
+        if {$early_row >= 0 && $row != $early_row} {
+            error "cts: early sinks in rows $early_row and $row"
+        }
+        set early_row $row
+    }
+}
+if {$early_row < 0} {
+    error "cts: no early sinks match $early_sinks"
+}
+lappend trunk_cells clock_leaf_early [expr {$clock_x - [ord::microns_to_dbu $leaf_offset]}] $tap_y($early_row)
+
 foreach {name x y} $trunk_cells {
     set inst [odb::dbInst_create $block $trunk_master $name]
     set cell_width [[$inst getMaster] getWidth]
@@ -105,7 +134,11 @@ foreach {name driver loads} {
     lappend trunk_nets [[clock_net $name $driver $loads] getName]
 }
 for {set row 0} {$row < 4} {incr row} {
-    set net [clock_net clock_row_$row clock_tap_$row clock_leaf_$row]
+    set leaves [list clock_leaf_$row]
+    if {$row == $early_row} {
+        lappend leaves clock_leaf_early
+    }
+    set net [clock_net clock_row_$row clock_tap_$row $leaves]
     foreach iterm $partition_pins($row) {
         $iterm connect $net
     }
@@ -115,28 +148,27 @@ for {set row 0} {$row < 4} {incr row} {
 # ----------------------------------------------------------------------------
 # Leaf clusters
 # ----------------------------------------------------------------------------
-# Each spine flop joins the row tap nearest to it along the spine.
+# Each spine flop joins the row tap nearest to it along the spine, and the
+# early sinks join the early leaf driver.
+set clusters {0 1 2 3 early}
 set leaf_nets {}
-for {set row 0} {$row < 4} {incr row} {
-    set net [odb::dbNet_create $block clock_leaves_$row]
+foreach cluster $clusters {
+    set net [odb::dbNet_create $block clock_leaves_$cluster]
     $net setSigType CLOCK
-    [[$block findInst clock_leaf_$row] findITerm Y] connect $net
+    [[$block findInst clock_leaf_$cluster] findITerm Y] connect $net
     lappend leaf_nets [$net getName]
-    set cluster_pins($row) {}
+    set cluster_pins($cluster) {}
 }
 foreach iterm $sinks {
-    set y [pin_y $iterm]
-    set nearest 0
-    for {set row 1} {$row < 4} {incr row} {
-        if {abs($y - $tap_y($row)) < abs($y - $tap_y($nearest))} {
-            set nearest $row
-        }
+    set cluster [nearest_row [pin_y $iterm]]
+    if {[regexp "^$early_sinks" [[$iterm getInst] getName]]} {
+        set cluster early
     }
-    $iterm connect [$block findNet clock_leaves_$nearest]
-    lappend cluster_pins($nearest) [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    $iterm connect [$block findNet clock_leaves_$cluster]
+    lappend cluster_pins($cluster) [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-for {set row 0} {$row < 4} {incr row} {
-    puts "Clock: leaf cluster $row holds [llength $cluster_pins($row)] flops"
+foreach cluster $clusters {
+    puts "Clock: leaf cluster $cluster holds [llength $cluster_pins($cluster)] flops"
 }
 
 detailed_placement
@@ -207,24 +239,27 @@ proc arrival_spread {pins} {
     list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]
 }
 
-for {set row 0} {$row < 4} {incr row} {
+# The early leaf aims early_lead ps ahead of its row's target.
+foreach cluster $clusters {
+    set row  [expr {$cluster eq "early" ? $early_row : $cluster}]
+    set lead [expr {$cluster eq "early" ? $early_lead : 0}]
     set partition_pin [get_pins u_partition_$row/core_clk]
     lassign [published_latency [lindex $block_libs(SS) 0] [get_property $partition_pin slew_max_rise]] early late
     set insertion [expr {($early + $late) / 2}]
-    set target [expr {[get_property $partition_pin arrival_max_rise] + $insertion}]
+    set target [expr {[get_property $partition_pin arrival_max_rise] + $insertion - $lead}]
     set chain 0
     while {1} {
-        set mean [lindex [arrival_spread $cluster_pins($row)] 1]
+        set mean [lindex [arrival_spread $cluster_pins($cluster)] 1]
         if {$target - $mean < $delay_step / 2 || $chain >= $max_delay_chain} break
-        set location [[$block findInst clock_leaf_$row] getLocation]
-        insert_buffer -buffer_cell $delay_buffer -load_pins [list clock_leaf_$row/A] \
-            -buffer_name clock_delay_${row}_$chain -net_name clock_delayed_${row}_$chain \
+        set location [[$block findInst clock_leaf_$cluster] getLocation]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [list clock_leaf_$cluster/A] \
+            -buffer_name clock_delay_${cluster}_$chain -net_name clock_delayed_${cluster}_$chain \
             -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
         estimate_parasitics -placement
         incr chain
     }
-    puts [format "Clock: row %d partition insertion %.1f to %.1f ps, spine flops at %.1f ps against %.1f ps, %d delay cells" \
-        $row $early $late $mean $target $chain]
+    puts [format "Clock: cluster %s (row %d) partition insertion %.1f to %.1f ps, spine flops at %.1f ps against %.1f ps, %d delay cells" \
+        $cluster $row $early $late $mean $target $chain]
 }
 detailed_placement
 
@@ -272,6 +307,10 @@ for {set row 0} {$row < 4} {incr row} {
     }
     lassign [arrival_spread $cluster_pins($row)] low mean high
     puts $latency [format "%-6d %-24s %10.1f %10.1f %10.1f" $row "spine flops" $low $mean $high]
+    if {$row == $early_row} {
+        lassign [arrival_spread $cluster_pins(early)] low mean high
+        puts $latency [format "%-6d %-24s %10.1f %10.1f %10.1f" $row "early sinks" $low $mean $high]
+    }
 }
 close $latency
 puts [read [set report [open $build_dir/reports/cts_latency.txt]]][close $report]

@@ -4,6 +4,8 @@
 
 set stage_input $::env(BUILD_DIR)/floorplan.odb
 source flow/common/open.tcl
+source tools/layout_hooks.tcl
+layout_settings
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
@@ -13,9 +15,32 @@ set_max_fanout $max_fanout [current_design]
 # ----------------------------------------------------------------------------
 # A quick wire-length placement gives the flops the places that the chains
 # follow. The timing-driven pass then starts from it with the chains in.
+# The pass-through's hop registers take their stronger master before they
+# are placed.
+set hop_master [[ord::get_db] findMaster $hop_flop]
+set hop_count 0
+foreach inst [$block getInsts] {
+    if {[regexp "^$hop_registers" [$inst getName]]} {
+        $inst swapMaster $hop_master
+        incr hop_count
+    }
+}
+puts "Place: $hop_count pass-through hop registers as $hop_flop"
+
 global_placement -skip_io -density $place_density
 source flow/common/scan_stitch.tcl
 global_placement -skip_io -incremental -timing_driven -density $place_density
+
+# Each hop register's output net keeps to the hop layers, and so do the nets
+# behind the repeaters that repair puts on it.
+set hop_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp "^$hop_registers" [$inst getName]]} {
+        lappend hop_nets [string map {\\ {}} [[[$inst findITerm QN] getNet] getName]]
+    }
+}
+route_nets_on_layers $hop_layers [get_nets $hop_nets]
+puts "Place: [llength $hop_nets] hop nets on $hop_layers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

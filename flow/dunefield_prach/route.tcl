@@ -5,6 +5,8 @@
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/cts.odb
 source flow/common/open.tcl
+source tools/layout_hooks.tcl
+layout_settings
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
