@@ -76,6 +76,7 @@ PIN_CLASS = [
 
 # Steps by the name prefix that they give their cells
 STEP_PREFIX = [
+    ("hop_repeater", "hop repeaters"),
     ("input", "port buffer (input)"),
     ("output", "port buffer (output)"),
     ("load_slew", "electrical repair"),
@@ -523,7 +524,18 @@ def main():
 
     facts = {root: tree_facts(root) for root in trees}
 
+    # The route stage's noise cure shows in its log as RSZ-9972
+    noise_cures = False
+    for item in args.log:
+        path = item.partition("=")[2]
+        try:
+            noise_cures |= "RSZ-9972" in open(path).read()
+        except OSError as error:
+            die(f"can't read log {path}: {error}")
+
     def rule_of(step, stage, root):
+        if step == "hop repeaters":
+            return "slew on the hop's global route"
         if step.startswith("port buffer"):
             return "every switching port is buffered"
         if step == "hold repair":
@@ -539,7 +551,7 @@ def main():
             # On global routes the repair counts 'nets into or over blocks
             # that need sharper edges' (its noise cure) and long wires
             # apart; the log lines quoted above give the split.
-            return "noise cure or wire length"
+            return "noise cure or wire length" if noise_cures else "slew or wire length on routes"
         if span > 100:
             return "slew or wire length, span over 100 um"
         return "slew or capacitance"
