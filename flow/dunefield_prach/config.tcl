@@ -65,6 +65,8 @@ set stitch_column       5.0
 set hop_registers       {u_pass_through[./](north|centre)_stage}
 set hop_flop            SDFHx4_ASAP7_75t_R
 set hop_layers          M5-M7
+set hop_slew_limit      150
+set hop_repeater        BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree

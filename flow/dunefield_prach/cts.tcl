@@ -6,6 +6,7 @@ set stage_input $::env(BUILD_DIR)/place.odb
 source flow/common/open.tcl
 source tools/layout_hooks.tcl
 layout_settings
+source flow/dunefield_prach/hops.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
@@ -273,8 +274,10 @@ set_dont_touch [get_nets $trunk_nets]
 # Timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_pin_swap
+with_hops_held {
+    repair_design
+    repair_timing -setup -skip_pin_swap
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -312,6 +315,13 @@ for {set row 0} {$row < 4} {incr row} {
         puts $latency [format "%-6d %-24s %10.1f %10.1f %10.1f" $row "early sinks" $low $mean $high]
     }
 }
+# The early sinks against the mean of every spine flop, which sign-off
+# holds to 5% of the period for registers on port paths
+set all_pins [concat {*}[lmap cluster $clusters { set cluster_pins($cluster) }]]
+set domain_mean [lindex [arrival_spread $all_pins] 1]
+set early_mean  [lindex [arrival_spread $cluster_pins(early)] 1]
+puts $latency [format "early sinks %.1f ps before the spine flops' mean of %.1f ps" \
+    [expr {$domain_mean - $early_mean}] $domain_mean]
 close $latency
 puts [read [set report [open $build_dir/reports/cts_latency.txt]]][close $report]
 

@@ -20,8 +20,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 dict for {layer resistance} $mesh_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
+# Sign-off reads setup up to about 7 ps worse than this extraction (run R19,
+# u_centre_return to u_eigen_combiner), so setup repair keeps 10 ps in hand.
 repair_routed_timing \
-    -setup_margin 0 \
+    -setup_margin 10 \
     -hold_margin  2 \
     -extract_args [list -ext_model_file $extraction_rules] \
     -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]

@@ -17,46 +17,51 @@ set_max_fanout $max_fanout [current_design]
 # follow. The timing-driven pass then starts from it with the chains in.
 # The pass-through's hop registers take their stronger master before they
 # are placed.
+source flow/dunefield_prach/hops.tcl
 set hop_master [[ord::get_db] findMaster $hop_flop]
-set hop_count 0
-foreach inst [$block getInsts] {
-    if {[regexp "^$hop_registers" [$inst getName]]} {
-        $inst swapMaster $hop_master
-        incr hop_count
-    }
+foreach inst [hop_registers] {
+    $inst swapMaster $hop_master
 }
-puts "Place: $hop_count pass-through hop registers as $hop_flop"
+puts "Place: [llength [hop_registers]] pass-through hop registers as $hop_flop"
 
 global_placement -skip_io -density $place_density
 source flow/common/scan_stitch.tcl
 global_placement -skip_io -incremental -timing_driven -density $place_density
 
 # Each hop register's output net keeps to the hop layers, and so do the nets
-# behind the repeaters that repair puts on it.
-set hop_nets {}
-foreach inst [$block getInsts] {
-    if {[regexp "^$hop_registers" [$inst getName]]} {
-        lappend hop_nets [string map {\\ {}} [[[$inst findITerm QN] getNet] getName]]
-    }
-}
-route_nets_on_layers $hop_layers [get_nets $hop_nets]
-puts "Place: [llength $hop_nets] hop nets on $hop_layers"
+# behind any buffer that a later repair puts on it.
+route_nets_on_layers $hop_layers [get_nets [hop_nets]]
+puts "Place: [llength [hop_nets]] hop nets on $hop_layers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Every switching port gets a buffer, and repair_design builds the scan_en
-# tree along with the other high-fanout nets.
+# tree along with the other high-fanout nets. Each pass_in bit meets the
+# north stage's input inverter at its pin, which serves as the port's
+# buffer, so the buffer put there is taken out again.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
-detailed_placement
+set pass_buffers {}
+foreach port [get_ports {pass_in[*]}] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend pass_buffers [get_cells -of_objects $pin]
+        }
+    }
+}
+remove_buffers $pass_buffers
+puts "Place: [llength $pass_buffers] pass_in port buffers taken out"
+with_hops_held {
+    repair_design
+    detailed_placement
 
-# ----------------------------------------------------------------------------
-# Setup repair
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+    # ------------------------------------------------------------------------
+    # Setup repair
+    # ------------------------------------------------------------------------
+    estimate_parasitics -placement
+    repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 check_placement -verbose
 

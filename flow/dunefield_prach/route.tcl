@@ -7,6 +7,7 @@ set stage_input $::env(BUILD_DIR)/cts.odb
 source flow/common/open.tcl
 source tools/layout_hooks.tcl
 layout_settings
+source flow/dunefield_prach/hops.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
@@ -39,8 +40,13 @@ if {[set overflow [overflow_count $build_dir/reports/congestion.rpt]]} {
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
+# On global routes the estimate sees each hop's own route, so the hops that
+# come near the slew limit take their repeaters here.
+puts "Route: [insert_hop_repeaters $hop_slew_limit $hop_repeater] hop repeaters"
+with_hops_held {
+    repair_design
+    repair_timing -setup -skip_pin_swap
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
