@@ -15,7 +15,11 @@ reason for no fix was written down. Rows R1 to R13 come from the first review
 and rows S1 to S6 from a second review of the fixed specification. Rows P1 to
 P9 (partition) and T1 to T8 (top level and boundary) come from the review of
 release 2.0's area plan (the specification, section 2.1), made in the same
-way on the requirements and the plan alone before its RTL was merged.
+way on the requirements and the plan alone before its RTL was merged. Rows
+U1 to U4 come from the review of release 2.1's plan for the top's own cells
+(the specification, section 2.2), made on the requirements, the analysis of
+release 2.0's layout and the plan, with the trial layout of the plan to
+read from.
 
 Each row names the bench run (``+test=NAME`` of the top testbench), the model
 test in ``tests/test_model.py`` or the flow result that covers it. A run
@@ -385,3 +389,52 @@ following table.
      - The reservation lasts from an occasion's admission until its trailer
        is written (interface specification, section 4.5).
      - bench run short with +report_hold
+   * - U1
+     - The plan expected SDFHx4 hop registers on M5 to M7 to drive their
+       210 um hops alone and save about 1,000 repeaters. The trial buffered
+       1,020 of the 1,056 hops all the same, as too near the slew limit,
+       and shrank 474 of the hop registers behind the repeaters. An RC
+       ladder gives 256 ps at the far end on M5 and 181 ps on M7 at SS,
+       against 320 ps.
+     - moderate
+     - The hops and their registers are held through the repairs on
+       placement estimates, and each hop takes one repeater at its
+       midpoint on global routes. Unbuffered hops of about 200 um failed
+       the sign-off's slew limit at SS in the next trials (326 to 429 ps)
+       where the estimate had read under 230 ps, so the repeater stays on
+       every hop. The hops take 1,059 repeaters, against 1,560 at
+       placement in release 2.0, a saving of about 500.
+     - report-top-cells and the sign-off's electrical check of run R19
+   * - U2
+     - The early leaf was sized at SS, but hold on pass_in binds at FF,
+       where the north stage leads the domain's mean by 14.6 ps against
+       about 20 ps of derates on two latencies and 10 ps of uncertainty.
+       Without hold cells pass_in[100] misses by 3.3 ps, and 436 of the
+       528 paths go negative.
+     - moderate
+     - None in the clock. A larger lead would put the north stage about
+       75 ps before the mean at SS, against the sign-off's 44.4 ps window
+       for port registers. The expected saving is restated; about 1,040
+       hold cells stay on the pass-through.
+     - slack check at FF and report-top-cells of run R19
+   * - U3
+     - The plan kept every port buffer for the sign-off's rule of a buffer
+       at each switching port. Each pass_in pin now meets the north
+       stage's input inverter, which serves as the port's buffer, so 528
+       buffers could go.
+     - minor
+     - pass_in's port buffers are taken out after they are inserted.
+       Every other port meets a register or logic, or is driven from a
+       register, so the rule's reason holds for them.
+     - the sign-off's electrical check of run R19 (13 of 13 items pass)
+   * - U4
+     - The clock tree aims the early leaf 30 ps before its row's target,
+       and builds about 46 ps. The north stage ends 39.9 ps from the mean
+       at SS, 4.5 ps inside the sign-off's 44.4 ps window, and nothing in
+       the flow reports it.
+     - minor
+     - The clock tree report gives the early sinks' lead on the spine
+       flops' mean (33.0 ps by the estimate of run R19). The window is
+       judged by the sign-off's clocks check, which read 41.0 ps in run
+       R19.
+     - the sign-off's clocks check (port skew at SS, TT and FF) of run R19

@@ -383,7 +383,7 @@ Release Commit  Run   Change
 1.0     3415a1d R10   first release
 1.1     51dc468 R14   noise floor in the detection rule, as an ECO on release
                       1.0's routed top (bits [20:16] of the configuration word)
-2.0     35d18bd R16   area taken back by architecture, with release 1.1's
+2.0     1d454e6 R18   area taken back by architecture, with release 1.1's
                       function and ports; new outline and die
 ======= ======= ===== ==========================================================
 
@@ -421,4 +421,31 @@ Timing model        new Liberty views of the block and the partition, written
 Power and supply    new figures (section 8) and a smaller bump array on the
                     same 40 um grid (section 4)
 Scan                same 36 chains and ports; new chain lengths (section 7)
+=================== ==========================================================
+
+Release 2.1 changes the top's layout and one unit of its RTL, and nothing
+that the SoC sees of the block's function. The pass-through's stages hold
+the bus inverted, so the scan flops drive each hop without an inverter, and
+pass_out is still pass_in three cycles later in the same bit order. The
+partition's RTL, netlist, layout and views are release 2.0's. What changes
+for an integrator is listed in the following table.
+
+=================== ==========================================================
+Item                Change in release 2.1
+=================== ==========================================================
+Outline and pins    none: the same die, pin names, layers and positions
+Partition           none: release 2.0's views and layout (final DEF MD5
+                    8f292d21...)
+Timing model        new Liberty views of the block from release 2.1's
+                    layout; pass_in now meets an inverter at each pin in place
+                    of a buffer, so its pin capacitance is the inverter's; the
+                    port budgets are unchanged and met
+Power and supply    new figure of the block (section 8); the same bump array
+Scan                the same 36 chains, ports and lengths; the pass-through's
+                    north and south stages capture the complement of the bus
+                    in func mode, so test patterns must be regenerated from
+                    release 2.1's netlist
+Clock               the pass-through's north stage is clocked from its own
+                    leaf driver about 40 ps ahead of the spine's mean at SS;
+                    insertion and skew stay within their limits (section 5)
 =================== ==========================================================

@@ -36,8 +36,8 @@ Figure                          Value                   Basis
 =============================== ======================= =====================
 Clock period                    0.888 ns (1.126 GHz)    target 1.125 GHz
 Cells, partition                21,787 (synthesis)      run R15, plan 24,000
-Cells, top level's own          17,066 (synthesis)      run R15, plan 14,000
-Cells, whole block              191,362 (synthesis)     8 x 21,787 + 17,066
+Cells, top level's own          16,051 (synthesis)      run R19, plan 20,500
+Cells, whole block              190,347 (synthesis)     8 x 21,787 + 16,051
 SRAM macros                     80                      8 x (8 + 2)
 Cycles per occasion             36,282                  section 3, limit 48,000
 Partition outline               112.86 x 112.86 um      section 5.1, frozen
@@ -317,8 +317,67 @@ The following candidates were judged and not taken:
   so an early clock would move the hold cells behind them.
 
 The expected result is about 19,000 to 20,000 cells of the top's own, still
-above 14,000, because synthesis alone writes about 16,100. Run R19 records
-what the layout gives.
+above 14,000, because synthesis alone writes about 16,100.
+
+A review of the plan on the requirements and the analysis (rows U1 to U4 of
+the design review) found that the hop repair would save less than expected,
+that the early leaf cannot cover hold at FF within the sign-off's window for
+port registers, and that pass_in needs no port buffer once the north stage's
+inverter stands at its pin. Run R19 carries the plan with the review's
+fixes. Each hop now takes exactly one repeater at its midpoint on global
+routes, because the estimates there read a hop's slew up to 45% below the
+sign-off's reading, and unbuffered hops of 200 um failed the sign-off's
+slew limit at SS (326 to 429 ps against 320 ps).
+
+2.3 Cells of the top's own in release 2.1
+-----------------------------------------
+
+Release 2.1's top places 20,298 cells of its own (run R19), against 29,432
+in release 2.0 (run R18). The cells are compared by class and step in the
+following table, from ``make report-top-cells`` on both layouts.
+
+================================= ============== ============== ========================================
+Cells                             Release 2.0    Release 2.1    Change and cause
+================================= ============== ============== ========================================
+Synthesis                         17,202         16,047         pass-through stored inverted, -1,155
+Pass-through, added by layout     8,100          2,621          no crosstalk cures, one repeater a hop,
+                                                                no pass_in port buffers, early north
+                                                                stage clock
+Ingress fan-out                   889            406            no crosstalk cures
+Candidate broadcast               704            250            no crosstalk cures
+Power/eigen return path           721            148            no crosstalk cures
+Report path                       524            190            no crosstalk cures
+Scan chains, scan_en, reset       1,055          406            no crosstalk cures
+Clock                             237            230
+Total as placed                   29,432         20,298         -9,134
+================================= ============== ============== ========================================
+
+The design needs about 20,300 cells of the top's own, not the 14,000 of
+the requirements' estimate, which stays a listed miss. The breakdown of
+run R19 is listed in the following table, and the plan for the top is
+20,500 cells as placed.
+
+=================================== ======== =============================================
+Part                                Cells    Basis
+=================================== ======== =============================================
+Registers                           5,497    spine state, picker ring, pass-through
+Combinational cells of synthesis    10,550   picker about 4,550 (section 2.1), one
+                                             inverter a pass-through bit, 1,604 lone
+                                             inverters behind registers, 903 of them
+                                             in the picker
+Port buffers                        702      every switching port but pass_in
+Hop repeaters                       1,059    one a 210 um hop, 1,056 hops
+Other electrical repair             1,038    ingress, scan_en and return fan-out
+Hold cells                          1,222    1,038 on the pass-through, most on
+                                             pass_in at FF
+Clock tree                          230      leaf trees and trunk
+Total                               20,298
+=================================== ======== =============================================
+
+The block then holds 8 x 23,797 + 20,298 = 210,674 cells as placed, against
+about 206,000 in the requirements. Beyond release 2.1, stored polarity in
+the picker, forwards and returns could take up to about 1,600 lone
+inverters, which would bring the block to about 209,000.
 
 3. Occasion schedule and throughput
 ===================================
