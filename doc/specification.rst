@@ -254,9 +254,9 @@ scan chains, scan_en, reset       1,055
 clock                             237
 ================================= ======= ==========================================
 
-By step, the route stage's repair added 5,738 buffers that its log gives as
-"nets into or over blocks that need sharper edges": the router's own
-crosstalk cures, which act on any net that crosses or enters a partition,
+By step, the route stage's repair added 5,738 buffers on nets that enter or
+cross the partitions. These are the router's own crosstalk cures, which act
+on any net that crosses or enters a partition,
 although only 78 nets have global routes over a partition. Electrical
 repair at placement added 2,800 buffers on 1,531 nets, 1,325 of them long
 wires. Hold repair added 2,371 cells, 2,112 of them on the 528 north stage
@@ -325,7 +325,7 @@ that the early leaf cannot cover hold at FF within the sign-off's window for
 port registers, and that pass_in needs no port buffer once the north stage's
 inverter stands at its pin. Run R19 carries the plan with the review's
 fixes. Each hop now takes exactly one repeater at its midpoint on global
-routes, because the estimates there read a hop's slew up to 45% below the
+routes, because the estimates there read a hop's slew over 40% below the
 sign-off's reading, and unbuffered hops of 200 um failed the sign-off's
 slew limit at SS (326 to 429 ps against 320 ps).
 

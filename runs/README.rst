@@ -52,6 +52,9 @@ R17    dunefield_prach  sign-off     +37.6      0        +5.5      0         0  
 R18    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
 R18    dunefield_prach  sign-off     +37.6      0        +5.5      0         0     4,139
 R18    both, flat       own checks   +20.0      0        +5.5      -         -     30,876 (5)
+R19A   dunefield_prach  sign-off (8) +38.2      0        +7.5      0         -     -
+R19H   dunefield_prach  sign-off     +3.8       0        +7.4      0         0     3,517
+R19H   both, flat       own checks   +10.8      0        +2.5      -         -     30,255 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -59,7 +62,8 @@ R18    both, flat       own checks   +20.0      0        +5.5      -         -  
 windows. (5) all cells of the block, eight partitions and the spine.
 (6) on the noise-floor ECO's layout of the top. (7) release 2.0's RTL in a
 scratch checkout, with the delay cells and the scan inputs' shift timing,
-the third of three trial layouts.
+the third of three trial layouts. (8) timing and electrical groups only;
+R19B to R19G are in their record.
 The DRC column counts markers in rules that stock blocks do not break, on
 the windows that the deck ran.
 
@@ -104,6 +108,9 @@ the windows that the deck ran.
   only its record of power.
 - ``r18_release.rst``: the release 2.0 run at one commit, with the whole and
   release runs of both configurations, the own checks and the hand-off.
+- ``r19_top_cells.rst``: the third attempt on the top's own cells, its
+  layouts judged by class beside R18, and the whole sign-off run of the
+  last one.
 
 3. RTL freeze
 =============
