@@ -34,11 +34,11 @@ proc with_hops_held {script} {
     unset_dont_touch $cells
 }
 
-# A hop whose worst load, by the estimate on its global route, comes within
-# hop_slew_limit of the slew limit takes one repeater halfway along it. The
-# extraction reads these wires up to 13% slower than the estimate, so the
-# limit leaves that much in hand. A second pass takes the nets whose other
-# load is still over it.
+# A hop whose worst load, by the estimate on its global route, is slower than
+# hop_slew_limit takes one repeater halfway along it. Sign-off reads some
+# hops over 40% slower than that estimate, so the limit is set below every
+# hop's estimate and each hop takes one. A second pass takes the nets whose
+# other load is still over it.
 proc insert_hop_repeaters {limit cell} {
     set count 0
     for {set pass 0} {$pass < 2} {incr pass} {
