@@ -214,8 +214,9 @@ latency at each corner.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The SoC must therefore deliver core_clk to the
 block's pin earlier than to its own registers that exchange data with the
-block, by the block's latency to its port registers (415 to 435 ps at SS and
-254 to 273 ps at FF), so that both sides work on the same edge.
+block, by the block's mean latency to its port registers (372 ps at SS and
+231 ps at FF in run R20), so that both sides work on the same edge. The
+pass-through's north stage is clocked up to 41 ps ahead of that mean.
 
 Inside the block the clock reaches each partition's clock pin through the
 trunk and H-tree of the spine. Its arrival is measured in the flat timing of
@@ -276,7 +277,7 @@ scan_out   out   36    south   chain outputs
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In release
 2.0 a partition's chain holds 850 flops, and the spine's chains 0 to 2 hold
-1,374 flops and chain 3 holds 1,375 (scan shift check of run R18). Release
+1,374 flops and chain 3 holds 1,375 (scan shift check of run R20). Release
 1.1's partition chains held 1,570 flops and its spine chains 1,785 to 1,815,
 so a test program for release 1.1 must be regenerated. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
@@ -304,8 +305,8 @@ and are estimates.
 ======================== ============== ====================================
 Item                     Power at TT    Source
 ======================== ============== ====================================
-One partition            23.09 mW       partition sign-off, run R18
-Whole block              207.95 mW      top sign-off, run R18, each partition
+One partition            23.09 mW       partition sign-off, run R20
+Whole block              207.48 mW      top sign-off, run R20, each partition
                                         at its own run's figure
 SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
 ======================== ============== ====================================
@@ -385,6 +386,8 @@ Release Commit  Run   Change
                       1.0's routed top (bits [20:16] of the configuration word)
 2.0     1d454e6 R18   area taken back by architecture, with release 1.1's
                       function and ports; new outline and die
+2.1     502e2a3 R20   the top's own cells as placed from 29,432 to 20,298,
+                      with release 2.0's function, ports, die and partition
 ======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
@@ -440,7 +443,8 @@ Timing model        new Liberty views of the block from release 2.1's
                     layout; pass_in now meets an inverter at each pin in place
                     of a buffer, so its pin capacitance is the inverter's; the
                     port budgets are unchanged and met
-Power and supply    new figure of the block (section 8); the same bump array
+Power and supply    207.48 mW for the block in place of 207.95 mW (section
+                    8); the same bump array
 Scan                the same 36 chains, ports and lengths; the pass-through's
                     north and south stages capture the complement of the bus
                     in func mode, so test patterns must be regenerated from

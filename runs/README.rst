@@ -55,6 +55,9 @@ R18    both, flat       own checks   +20.0      0        +5.5      -         -  
 R19A   dunefield_prach  sign-off (8) +38.2      0        +7.5      0         -     -
 R19H   dunefield_prach  sign-off     +3.8       0        +7.4      0         0     3,517
 R19H   both, flat       own checks   +10.8      0        +2.5      -         -     30,255 (5)
+R20    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R20    dunefield_prach  sign-off     +3.8       0        +7.4      0         0     3,517
+R20    both, flat       own checks   +3.7       0        +6.2      -         -     30,255 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -111,6 +114,8 @@ the windows that the deck ran.
 - ``r19_top_cells.rst``: the third attempt on the top's own cells, its
   layouts judged by class beside R18, and the whole sign-off run of the
   last one.
+- ``r20_release.rst``: the release 2.1 run at one commit, with the whole and
+  release runs of both configurations, the own checks and the hand-off.
 
 3. RTL freeze
 =============
