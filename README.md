@@ -10,9 +10,9 @@ hardened partitions (`prach_partition`, eight antennas and ten SRAMs each)
 stand around a spine (`dunefield_prach`) that also carries a 528-bit uplink
 bus through exactly three register stages.
 
-<img src="runs/images/r18_top_route.png" width="320" alt="routed dunefield_prach">
+<img src="runs/images/r20_top_route.png" width="320" alt="routed dunefield_prach">
 
-The routed top of run R18 (release 2.0): eight partitions in two columns, the
+The routed top of run R20 (release 2.1): eight partitions in two columns, the
 west column mirrored, around a 40 um spine on a 265.7 x 490.1 um die. Each
 partition holds eight profile memories and two covariance memories on its
 far side, with every port facing the spine. The picture leaves out the
@@ -20,25 +20,25 @@ supply mesh and draws each partition's memories from the partition's own
 layout. In the spine, registers are white, other logic cells grey and signal
 wires coloured by layer.
 
-**Release 2.0.** Release 2.0 takes area back from release 1.1 by
-architecture, with release 1.1's function bit-exact and both levels' ports
-unchanged: the partition shares one complex multiplier between the loader
-and the inverse FFT, forms the power sums in its covariance memories, runs
-the covariance and the power method on one multiplier each and holds their
-state in shifting rings and in its memories; the spine shares one return
-path for power and eigenvalue beats and sorts its peaks with one comparator
-(the specification, section 2.1). The partition falls from 44,646 to 23,797
-cells as placed, within the specification's 24,000, and from a 135.6 um to
-a 112.86 um outline, so the die falls from 311.2 x 581.0 um to 265.7 x
-490.1 um. An occasion takes 36,282 cycles against 27,878, inside the
-48,000 allowed. Release 2.0 is commit 1d454e6, built and judged from a
-clean clone beside the locked limits with an empty build folder in run R18
-(`runs/r18_release.rst`): `make signoff` in its steps, `make -k checks`,
-`make handoff` and the release runs of both configurations. Every run of both levels ended SIGNOFF PASS, whole
-and release alike, and every own check passed, so **release 2.0 is signed
-off**. The top's own cells as placed (29,432 against the specification's
-estimate of 14,000), and with them the block's, are not met and stay in
-`signoff/pending`.
+**Release 2.1.** Release 2.1 takes the top's own cells as placed from
+29,432 to 20,298 with release 2.0's function, ports, die and partition
+(the specification, sections 2.2 and 2.3). An analysis of every cell that
+layout adds, by net class (`make report-top-cells`), found most of them in
+the router's crosstalk cures, in the pass-through's hops and in hold cells
+on its inputs. The router's repairs now run without the crosstalk cures,
+which no limit asks for, the pass-through holds the bus inverted so that
+one inverter a bit remains, pass_in needs no port buffer, each 210 um hop
+takes one repeater at its midpoint, and the north stage is clocked from its
+own leaf driver. The partition is release 2.0's, with the same final DEF.
+Release 2.1 is commit 502e2a3, built and judged from a clean clone beside
+the locked limits with an empty build folder in run R20
+(`runs/r20_release.rst`): `make signoff` in its steps, `make -k checks`,
+`make handoff` and the release runs of both configurations. Every run of
+both levels ended SIGNOFF PASS, whole and release alike, and every own
+check passed, so **release 2.1 is signed off**. The top's own cells stay
+above the requirements' estimate of 14,000, after three attempts; the
+specification's plan for the top is now 20,500, and the miss stays in
+`signoff/pending` with the block's 210,674 cells against about 206,000.
 
 ## Releases
 
@@ -51,73 +51,83 @@ and was judged by the run named in the following table.
 | 1.0 | 3415a1d | R10 | first release | not signed off: partition mutants |
 | 1.1 | 51dc468 | R14 (`runs/r14_release.rst`) | noise floor in the detection rule, an ECO on release 1.0's routed top with its RTL and bench changes as patches | not signed off: partition mutants 25 of 30 |
 | 2.0 | 1d454e6 | R18 (`runs/r18_release.rst`) | area taken back by architecture, new outline and die; the noise floor in the main RTL | signed off: SIGNOFF PASS at both levels; the top's own cells over the estimate |
+| 2.1 | 502e2a3 | R20 (`runs/r20_release.rst`) | the top's own cells from 29,432 to 20,298 (crosstalk cures off, pass-through stored inverted, one repeater a hop, early north stage clock); partition unchanged | signed off: SIGNOFF PASS at both levels; the top's own cells over the estimate |
 
 ## Targets and results
 
 The targets of the specification are given against the measured results of
-release 2.0, run R18 at commit 1d454e6, in the following table (records in
-`runs/`).
+release 2.1, run R20 at commit 502e2a3, in the following table (records in
+`runs/`). The partition is release 2.0's, so its figures are those of R18
+again, read from R20's runs.
 
 | Target | Limit | Result |
 |---|---|---|
 | Occasion throughput (`bench_occasion_cycles`) | 48,000 cycles | 36,282 |
 | Cells as placed, partition | 24,000 | 23,797 |
-| Cells as placed, top's own | 14,000 (estimate) | 29,432 (open) |
-| Cells as placed, block | about 206,000 | 219,808 (open) |
+| Cells as placed, top's own | 14,000 (estimate) | 20,298 (open) |
+| Cells as placed, block | about 206,000 | 210,674 (open) |
 | Setup at SS / hold at FF, partition sign-off | 0 | +7.7 ps / +0.6 ps |
-| Setup at SS / hold at FF, top sign-off | 0 | +37.6 ps / +5.5 ps |
-| Setup at SS / hold at FF, flat with extracted parasitics | 0 | +20.0 ps / +5.5 ps |
-| Insertion delay, pin to any flop or SRAM pin | 595 ps | 408 ps SS, 263 ps FF |
-| Skew over the whole domain | 100 ps | 33 ps SS, 33 ps FF |
+| Setup at SS / hold at FF, top sign-off | 0 | +3.8 ps / +7.4 ps |
+| Setup at SS / hold at FF, flat with extracted parasitics | 0 | +3.7 ps / +6.2 ps |
+| Insertion delay, pin to any flop or SRAM pin | 595 ps | 410 ps SS, 265 ps FF |
+| Skew over the whole domain | 100 ps | 70 ps SS, 50 ps FF |
 | Static IR drop, partition share | 0.6% | 0.48% |
-| Static IR drop, top share | 1.4% | 1.26% (worst rail) |
-| Power on the workload (TT, memories at the specified figure) | none | 23.09 mW a partition, 207.95 mW in all (estimates) |
+| Static IR drop, top share | 1.4% | 1.34% (worst rail, VSS) |
+| Power on the workload (TT, memories at the specified figure) | none | 23.09 mW a partition, 207.48 mW in all (estimates) |
 | Partition die area | 12,738 um2 | 12,737.4 um2 |
 | Top die area | 130,224 um2 | 130,222.9 um2 |
-| Partition port budgets in all eight contexts | budget | met, worst margin 71.2 ps |
-| Hold buffers / SLVT share | 10% of area / 32% of cells | 3.1% / 10.4% |
+| Partition port budgets in all eight contexts | budget | met, worst margin 9.9 ps (u_partition_3/sample_data[12], setup at SS) |
+| Hold buffers / SLVT share | 10% of area / 32% of cells | 2.8% / 10.1% |
 | Pass-through depth, power streams | exactly 3 stages; same cycle, at most 4 | 3 stages; the eight streams reach their row adders after 1 flop and the last adder after 4 |
 | Scan shift, every chain | all 36 | pass, 850 to 1,375 flops |
 | Mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 100%, top 90% and 95% |
 | Coverage, lines / branches | 90% | partition 99.8% / 99.5%, top 99.5% / 99.3% |
 
-Release 1.1 and release 2.0 are compared per level in the following table,
-each figure from the whole sign-off runs and own checks of the run named
-(R14 for release 1.1, R18 for release 2.0).
-Release 1.1's top is its noise-floor ECO, whose layout it handed off. Areas
+Releases 2.0 and 2.1 of the top are compared in the following table, each
+figure from the whole sign-off run, own checks and `make report-top-cells`
+of the run named (R18 for release 2.0, R20 for release 2.1). Block-wide
+figures include the eight partitions, which are the same in both. Areas
 are in um2 and leave out the memories.
 
-| Figure | Partition 1.1 | Partition 2.0 | Top 1.1 | Top 2.0 |
-|---|---|---|---|---|
-| Cells at synthesis (registers) | 41,043 (6,280) | 21,777 (3,400) | 22,215 (7,176) | 17,206 (5,497) |
-| Cells as placed | 44,646 | 23,797 | 34,477 | 29,432 |
-| Cell area | 6,509 | 3,342 | 5,093 | 4,139 |
-| Die area | 18,378.4 | 12,737.4 | 180,820.8 | 130,222.9 |
-| Power at TT on the workload | 24.99 mW | 23.09 mW | 227.0 mW | 207.95 mW |
-| Occasion cycles | - | - | 27,878 | 36,282 |
-| Setup SS / hold FF, sign-off | +3.6 / +3.3 ps | +7.7 / +0.6 ps | +18.0 / +5.9 ps | +37.6 / +5.5 ps |
-| Setup SS / hold FF, flat | - | - | +12.6 / +5.9 ps | +20.0 / +5.5 ps |
-| Insertion SS / FF | - | 184 / 115 ps | 451 / 297 ps | 408 / 263 ps |
-| Skew SS / FF | - | 28 / 19 ps | 35 / 41 ps | 33 / 33 ps |
-| Static IR drop, worst rail | 0.28% | 0.48% | 1.07% | 1.26% |
-| Hold buffers, share of cell area | - | 2.7% | - | 5.4% |
-| Hold buffers, whole block | - | - | 3.1% | 3.1% |
-| SLVT share of cells | - | 10.8% | 9.0% (block) | 10.4% (block) |
-| Mutants, all / control | 83.3 / 90% | 93.3 / 100% | 93.3 / 90% | 90 / 95% |
-| Coverage, lines / branches | 99.4% / - | 99.8 / 99.5% | 99.6 / 99.5% | 99.5 / 99.3% |
+| Figure | Top 2.0 (R18) | Top 2.1 (R20) |
+|---|---|---|
+| Cells at synthesis (registers) | 17,206 (5,497) | 16,051 (5,497) |
+| Cells as placed | 29,432 | 20,298 |
+| Added by layout: pass-through hops and ports | 8,100 | 2,621 |
+| Added by layout: ingress fan-out | 889 | 406 |
+| Added by layout: candidate broadcast | 704 | 250 |
+| Added by layout: power/eigen return path | 721 | 148 |
+| Added by layout: report path | 524 | 190 |
+| Added by layout: scan chains, scan_en, reset | 1,055 | 406 |
+| Added by layout: clock | 237 | 230 |
+| Cell area | 4,139 | 3,517 |
+| Power at TT on the workload, block | 207.95 mW | 207.48 mW |
+| Setup SS / hold FF, sign-off | +37.6 / +5.5 ps | +3.8 / +7.4 ps |
+| Setup SS / hold FF, flat | +20.0 / +5.5 ps | +3.7 / +6.2 ps |
+| Insertion SS / FF | 408 / 263 ps | 410 / 265 ps |
+| Skew SS / FF | 33 / 33 ps | 70 / 50 ps |
+| Static IR drop, worst rail | 1.26% | 1.34% |
+| Hold buffers, share of the top's cell area / of the block's | 5.4% / 3.1% | 3.0% / 2.8% |
+| SLVT share of cells, block | 10.4% | 10.1% |
+| Mutants, all / control | 90 / 95% | 90 / 95% |
+| Coverage, lines / branches | 99.5 / 99.3% | 99.5 / 99.3% |
 
-The partition's insertion and skew are those of the partition alone; the
-top's are over the whole domain, SRAM pins and spine flops included.
+The top's skew grew because the pass-through's north stage is clocked
+about 40 ps ahead of the spine's mean, within the sign-off's 44.4 ps window
+for port registers (41.0 ps at SS). Its worst setup path, +3.8 ps, runs
+from the centre return stage on row 3's leaf tree, clocked at 413 ps at SS,
+to the eigen combiner on row 1's, clocked at 345 ps.
 
 ## Open items
 
-- The top holds 29,432 cells of its own as placed against the
-  specification's estimate of 14,000, so the block holds 219,808 against
-  about 206,000 (`signoff/pending`, run R18's record, section 5). Synthesis
-  of the top gives 17,206 cells, the pass-through's registers and the
-  picker's state among them, and layout adds about 8,400 repeaters on the
-  spine's long nets and about 2,370 hold cells. Two attempts were made; a
-  third has not been.
+- The top holds 20,298 cells of its own as placed against the
+  specification's estimate of 14,000, so the block holds 210,674 against
+  about 206,000 (`signoff/pending`). Three attempts were made; the third
+  (release 2.1, run R19) is limited by synthesis (16,051 cells, the picker's
+  state and 1,604 inverters behind registers among them), one repeater on
+  each of the 1,056 pass-through hops and about 1,040 hold cells on the
+  pass-through. The specification's plan for the top is now 20,500
+  (section 2.3).
 - Hold at FF is thin in the partition alone (+0.6 ps in its sign-off run,
   against the -80 ps input budget), and +5.5 ps flat across the levels.
 - An occasion now takes 36,282 cycles at one ingress word a cycle, so it
@@ -150,7 +160,7 @@ top's are over the whole domain, SRAM pins and spine flops included.
 | `flow/`, `scripts/` | floorplan, grid, placement and later stages; check scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table and run records with layout pictures |
-| `tools/` | tool command lines, synthesis script and tool notes |
+| `tools/` | tool command lines, synthesis script, layout hooks and tool notes |
 
 ## Building and testing
 
