@@ -107,7 +107,11 @@ from these layouts.
 build/handoff/MANIFEST.txt with 26 views``). The GDS check found the
 partition cell empty in the block's own stream, equal to the partition's
 stream in the merged one, and placed eight times at the DEF's positions and
-orientations (``result: PASS``).
+orientations (``result: PASS``). The partition's views in the hand-off
+equal those of run R18 byte for byte (LEF, netlist, Liberty at three
+corners, budgets and constraints), except the SPEF files, whose header
+dates differ, and the GDS, which has the same size and differs in 1,194
+bytes of its structures' time stamps.
 
 5. Cells of the top
 ===================
