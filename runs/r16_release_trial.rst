@@ -6,8 +6,8 @@
 R16: first release 2.0 run, stopped
 =======================================
 
-Run R16 built both levels from a clean clone of commit 35d18bd in
-``/work/release20``, beside the locked limits, with an empty build folder and
+Run R16 built both levels from a clean clone of commit 35d18bd
+beside the locked limits, with an empty build folder and
 an empty HOME, and started the whole and release runs of both
 configurations. The layouts of the clone were bit for bit those of the
 working checkout (final DEF MD5 8f292d21... for the partition and 25545d52...

@@ -6,8 +6,8 @@
 R18: release 2.0 run
 ================================
 
-Run R18 built both levels from a clean clone of commit 1d454e6 in
-``/work/release21``, beside the locked limits, with an empty build folder and
+Run R18 built both levels from a clean clone of commit 1d454e6
+beside the locked limits, with an empty build folder and
 an empty HOME. It ran the whole sign-off on the partition and on the top,
 the own checks on both levels' sign-off layouts, the hand-off, and the
 release runs of both configurations. The lock was compared in every run.

@@ -6,8 +6,8 @@
 R20: release 2.1 run
 ================================
 
-Run R20 built both levels from a clean clone of commit 502e2a3 in
-``/work/release22``, beside the locked limits, with an empty build folder and
+Run R20 built both levels from a clean clone of commit 502e2a3
+beside the locked limits, with an empty build folder and
 an empty HOME. It ran the whole sign-off on the partition and on the top,
 the own checks on both levels' sign-off layouts, the hand-off, and the
 release runs of both configurations. The lock was compared in every run.
