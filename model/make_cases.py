@@ -107,7 +107,34 @@ def case_multi():
         preambles = [(amplitudes[i], ZONE_WIDTH, *places[i]) for i in range(count)]
         words += samples(rng, 33, antennas, preambles, order="bin")
         words += [END]
-    return "two, three and four preambles of unequal power", words
+
+    words += single_peak_occasion(33, 0x31)
+    return "two, three and four preambles of unequal power, then a single peak", words
+
+
+# Two neighbouring bins with one phase step on every antenna leave a profile
+# of one cosine period, so exactly one slot is filled and the detector must
+# not take the flag of its empty neighbour. Seeds are tried in turn until the
+# empty slots' eigenvalue is below a quarter of the peak's, and the factor
+# then puts the threshold at half the peak's.
+def single_peak_occasion(root, tag):
+    for seed in range(1500, 1600):
+        rng = random.Random(seed)
+        step = cmath.exp(2j * math.pi * rng.random())
+        occasion = []
+        for antenna in spread_antennas(1):
+            gain = 12000 * cmath.exp(2j * math.pi * rng.random())
+            occasion += [model.sample_word(antenna, 70, *model.quantize(gain)),
+                         model.sample_word(antenna, 71, *model.quantize(gain * step))]
+        block = model.Block()
+        for word in [END, model.config_word(root, ZONE_WIDTH, FACTOR, tag)] + occasion + [END]:
+            block.accept(word)
+        result = block.log[-1]
+        peak, empty = result["eigen"][:2]
+        if sum(result["filled"]) == 1 and 4 * empty < peak:
+            factor = peak * 128 // max(result["noise"], 1)
+            return [model.config_word(root, ZONE_WIDTH, factor, tag)] + occasion + [END]
+    raise RuntimeError("no seed leaves a single peak clear of the empty slots")
 
 
 def case_configs():

@@ -256,6 +256,25 @@ def test_full_scale_does_not_wrap():
     assert found[0]["metric"] == model.short_float(log["eigen"][0], 8)
 
 
+# An odd count of filled slots whose last one detects, next to an empty slot
+# that does not
+def test_multi_case_has_lone_filled_slot():
+    _, words = make_cases.case_multi()
+    block, reports = run(words)
+    lone = []
+    for log in block.log:
+        filled = sum(log["filled"])
+        if log["setting"] is None or filled % 2 == 0:
+            continue
+        _, _, factor, _, floor = log["setting"]
+        last, empty = log["eigen"][filled - 1], log["eigen"][filled]
+        if model.is_detection(last, factor, log["noise"], floor) and \
+                not model.is_detection(empty, factor, log["noise"], floor):
+            lone.append(filled)
+    assert lone == [1]
+    assert trailers(reports)[-1]["count"] == 1
+
+
 # ============================================================================
 # Noise floor
 # ============================================================================
