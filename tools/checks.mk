@@ -25,3 +25,9 @@ PICKER_SIM = poppy verilate --binary -j 1
 # laypnr links the flat design in under a minute, against several in sta,
 # which takes the same scripts as CHECKS_TIMER="sta -no_splash -exit".
 CHECKS_TIMER = laypnr -threads $(CHECKS_THREADS) -exit -no_splash
+
+# ----------------------------------------------------------------------------
+# Circuit simulation
+# ----------------------------------------------------------------------------
+# Transfer curves of the kit's gates, for the noise margins
+CHECKS_SPICE = ngspice -b
