@@ -22,6 +22,8 @@ GROUPS = [
 ]
 SCAN_PORT = re.compile(r"^scan_")
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+(\d+(?:\.\d+)?)\s")
+DRIVING_CELL = re.compile(r"^set_driving_cell\s.*-lib_cell\s+(\S+)")
+LOAD = re.compile(r"^set_load\s+(\d+(?:\.\d+)?)\s")
 CHECKS = [("setup", "max"), ("hold", "min")]
 
 
@@ -38,26 +40,48 @@ def read_budgets(path):
     return entries
 
 
-def budget(entries, port, mode, direction):
+def budget_entry(entries, port, mode):
     base = port.split("[")[0]
     for entry in entries:
         if mode in entry["modes"] and fnmatch.fnmatchcase(base, entry["name"]):
-            low, high = entry[f"{direction}_ns"]
-            return (round(low * 1000.0, 1), round(high * 1000.0, 1))
+            return entry
     raise CheckError(f"no budget for {port} in {mode}")
 
 
-def read_uncertainty(path):
+def budget(entries, port, mode, direction):
+    low, high = budget_entry(entries, port, mode)[f"{direction}_ns"]
+    return (round(low * 1000.0, 1), round(high * 1000.0, 1))
+
+
+def port_load(entries, port, mode):
+    entry = budget_entry(entries, port, mode)
+    if "load_ff" not in entry or "driver" not in entry:
+        raise CheckError(f"the budget of {port} in {mode} gives no driver and load")
+    return entry["driver"], float(entry["load_ff"])
+
+
+# The assumed transitions come from the partition's own timing, so its
+# constraints must drive and load the ports as the budgets say.
+def read_constraints(path):
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"constraints {path} are missing")
     found = {}
+    drivers = set()
+    loads = set()
     for line in path.read_text().splitlines():
-        if match := UNCERTAINTY.match(line.strip() + " "):
+        line = line.strip() + " "
+        if match := UNCERTAINTY.match(line):
             found[match.group(1)] = float(match.group(2))
+        elif match := DRIVING_CELL.match(line):
+            drivers.add(match.group(1))
+        elif match := LOAD.match(line):
+            loads.add(float(match.group(1)))
     if set(found) != {"setup", "hold"}:
         raise CheckError(f"{path}: no setup and hold uncertainty")
-    return found
+    if len(drivers) != 1 or len(loads) != 1:
+        raise CheckError(f"{path}: no single driving cell and port load")
+    return found, drivers.pop(), loads.pop()
 
 
 # ----------------------------------------------------------------------------
@@ -103,6 +127,53 @@ def read_ports(path, mode, corner):
     return header[2], means, pins
 
 
+# Transitions in ps and net capacitance in fF, per instance, or at the
+# partition's own ports (instance "-") when it was timed alone
+def read_environment(path, mode, corner, alone):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"environment file {path} is missing")
+    header = None
+    end = None
+    pins = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if end is not None:
+                raise CheckError(f"{path}:{number}: line after the end")
+            if words[:1] == ["end"] and len(words) == 2:
+                end = int(words[1])
+            elif words[:1] == ["mode"] and len(words) == 6 and words[4:] == ["capacitance", "fF"]:
+                header = (words[1], words[3])
+            elif words[:1] == ["pin"] and len(words) == 6 and words[3] in ("input", "output"):
+                transition, capacitance = (math.nan if word == "none" else float(word) for word in words[4:])
+                pins[(words[1], words[2])] = (words[3], transition, capacitance)
+            else:
+                raise CheckError(f"{path}:{number}: line not understood")
+        except ValueError:
+            raise CheckError(f"{path}:{number}: figure not understood")
+    if header != (mode, corner):
+        raise CheckError(f"{path} does not hold mode {mode} corner {corner}")
+    instances = {instance for instance, _ in pins}
+    if end is None or end != len(instances) or not pins:
+        raise CheckError(f"{path} ends early")
+    if alone and instances != {"-"}:
+        raise CheckError(f"{path} is not the partition timed alone")
+    if not alone and "-" in instances:
+        raise CheckError(f"{path} holds no partition instances")
+    return pins
+
+
+# An output's load beyond the partition is the joined net's capacitance less
+# that of the same net timed alone, which carried the budget's load.
+def environment_figures(direction, context, assumed, load):
+    _, transition, capacitance = context
+    _, own_transition, own_capacitance = assumed
+    if direction == "input":
+        return transition, own_transition
+    return capacitance - own_capacitance + load, load
+
+
 # The delay is the one that would give the same arrival or required time in
 # the partition's own timing, so an output takes back the uncertainty that its
 # required time already carries.
@@ -129,7 +200,7 @@ def seen_delays(direction, values, mean, period, uncertainty):
 # Tables
 # ----------------------------------------------------------------------------
 def text_table(rows, instances, source):
-    lines = [f"Partition port budgets in the placed contexts, ps{', ' + source if source else ''}"]
+    lines = [f"Partition port budgets in the placed contexts, ps (load in fF){', ' + source if source else ''}"]
     header = f"  {'ports':<19}{'corner':<8}{'check':<7}{'budget':>10}"
     header += "".join(f"{instance.rsplit('_', 1)[-1]:>8}" for instance in instances)
     lines.append(header + "  worst port")
@@ -173,6 +244,16 @@ def rst_table(rows, instances, run, source, open_pins):
         "setup figure must not exceed the budget's maximum, and a hold figure must",
         "not fall below its minimum.",
         "",
+        "The slew rows give the worst transition, in ps, at the cells that an input",
+        "pin drives inside the partition, and the load rows the capacitance, in fF,",
+        "that the top adds to an output pin. The partition's own timing drives every",
+        "input with BUFx4_ASAP7_75t_R and loads every output with 5 fF. Each input",
+        "pin is therefore held to the transition that the same cells see in the",
+        "partition timed alone at the same corner and mode, and the budget of a",
+        "slew row is the largest of these in its group. An output's load is the",
+        "capacitance of its net in the flat timing less that of the same net in the",
+        "partition alone, plus the 5 fF, and must not exceed 5 fF.",
+        "",
         rule,
         cells(columns),
         rule,
@@ -197,6 +278,8 @@ def main():
     parser.add_argument("--ports", nargs="+", required=True, help="MODE:CORNER=FILE")
     parser.add_argument("--config", required=True)
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=FILE")
+    parser.add_argument("--environment", nargs="+", required=True, help="MODE:CORNER=FILE")
+    parser.add_argument("--assumed", nargs="+", required=True, help="MODE:CORNER=FILE")
     parser.add_argument("--table", required=True)
     parser.add_argument("--rst")
     parser.add_argument("--run", default="")
@@ -212,9 +295,10 @@ def main():
     try:
         entries = read_budgets(args.config)
         uncertainty = {}
+        environment = {}
         for entry in args.sdc:
             mode, _, path = entry.partition("=")
-            uncertainty[mode] = read_uncertainty(path)
+            uncertainty[mode], *environment[mode] = read_constraints(path)
 
         runs = {}
         for entry in args.ports:
@@ -223,6 +307,21 @@ def main():
             if mode not in uncertainty:
                 raise CheckError(f"no constraints given for mode {mode}")
             runs[(mode, corner)] = read_ports(path, mode, corner)
+        contexts = {}
+        for option, alone in ((args.environment, False), (args.assumed, True)):
+            for entry in option:
+                name, _, path = entry.partition("=")
+                mode, _, corner = name.partition(":")
+                contexts[(mode, corner, alone)] = read_environment(path, mode, corner, alone)
+        for (mode, corner, alone), pins in contexts.items():
+            if (mode, corner) not in runs:
+                raise CheckError(f"no flat run in {mode} at {corner} beside its environment")
+            listed = {(instance, port) for instance, port, *_ in runs[(mode, corner)][2]}
+            if alone:
+                listed = {("-", port) for _, port in listed}
+            if set(pins) != listed:
+                raise CheckError(f"{mode} {corner}: the {'partition' if alone else 'flat'} environment "
+                                 f"and the ports file list different pins")
         if args.rst and not args.run:
             raise CheckError("no run named for the document")
         corners = list(dict.fromkeys(corner for _, corner in runs))
@@ -275,6 +374,47 @@ def main():
                         "budget": f"{side} {high if side == 'max' else low:.0f}",
                         "values": values, "broken": broken, "worst": port,
                     })
+
+                # Transition at the input loads and load beyond the outputs.
+                # Each pin is held to its own figure in the partition's timing.
+                for key in ((mode, corner, False), (mode, corner, True)):
+                    if key not in contexts:
+                        raise CheckError(f"no {'partition' if key[2] else 'flat'} environment in {mode} at {corner}")
+                flat = contexts[(mode, corner, False)]
+                own = contexts[(mode, corner, True)]
+                driver, load = port_load(entries, members[0][1], mode)
+                if (driver, load) != tuple(environment[mode]):
+                    raise CheckError(f"the {mode} constraints do not drive and load the ports as the budgets say")
+                check = "slew" if direction == "input" else "load"
+                unit = "ps" if direction == "input" else "fF"
+                worst = {}
+                limits = []
+                for instance, port, _, _, _ in members:
+                    if (instance, port) not in flat or ("-", port) not in own:
+                        raise CheckError(f"{mode} {corner}: no environment for {instance}/{port}")
+                    if flat[(instance, port)][0] != direction or own[("-", port)][0] != direction:
+                        raise CheckError(f"{mode} {corner}: {port} changes direction")
+                    figure, limit = environment_figures(direction, flat[(instance, port)], own[("-", port)], load)
+                    if not (math.isfinite(figure) and math.isfinite(limit)):
+                        failures.append(f"{instance}/{port}: no {check} in {mode} at {corner}")
+                        continue
+                    limits.append(limit)
+                    margin = limit - figure
+                    if instance not in worst or margin < worst[instance][0]:
+                        worst[instance] = (margin, figure, port)
+                    if margin < 0:
+                        failures.append(f"{instance}/{port}: {check} {figure:.1f} {unit} in {mode} at {corner}, "
+                                        f"limit {limit:.1f} {unit}")
+                if sorted(worst) != instances:
+                    raise CheckError(f"{group} in {mode} at {corner}: no {check} on some instances")
+                margin, _, port = min(worst.values())
+                rows.append({
+                    "group": group, "corner": corner, "check": check,
+                    "budget": f"max {max(limits):.1f}",
+                    "values": {instance: worst[instance][1] for instance in instances},
+                    "broken": {instance for instance in instances if worst[instance][0] < 0},
+                    "worst": port,
+                })
     except CheckError as error:
         errors.append(str(error))
     failures = errors + failures
@@ -293,7 +433,7 @@ def main():
         document = rst_table(rows, instances, args.run, args.source, open_pins)
         Path(args.rst).write_text("\n".join(document) + "\n")
 
-    summary = f"worst margin {worst_margin[0]:.1f} ps at {worst_margin[1]}" if worst_margin else "no figures"
+    summary = f"worst arrival margin {worst_margin[0]:.1f} ps at {worst_margin[1]}" if worst_margin else "no figures"
     if failures:
         print(f"check-budgets: FAIL ({summary}; {failures[0]})")
         return 1

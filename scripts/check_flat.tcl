@@ -103,6 +103,83 @@ if {[info exists ::env(CHECK_PORTS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+# The transition at the loads of each input port net and the capacitance on
+# the net of each output's driver, in every partition instance or, when the
+# partition is timed alone, at its own ports. The capacitance is the joined
+# net's, the partition's piece included, so it is compared between the two.
+proc net_capacitance {net} {
+    with_output_to_variable report {report_net -digits 4 $net}
+    if {![regexp -line {^\s*Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?\s*$} $report -> low high]} {
+        return none
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+
+proc worst_slew {pins} {
+    set worst none
+    foreach pin $pins {
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {$value ne "" && ($worst eq "none" || $value > $worst)} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+if {[info exists ::env(CHECK_ENVIRONMENT)]} {
+    set_cmd_units -capacitance fF
+    set handle [open $::env(CHECK_ENVIRONMENT) w]
+    puts $handle "mode $mode corner $corner capacitance fF"
+    set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name==prach_partition" *] {get_full_name $cell}]]
+    if {![llength $instances]} {
+        set instances [list -]
+    }
+    foreach instance $instances {
+        if {$instance eq "-"} {
+            set prefix ""
+            set terminals [get_ports *]
+        } else {
+            set prefix $instance/
+            set terminals [get_pins $instance/*]
+        }
+        foreach terminal $terminals {
+            set port [lindex [split [get_full_name $terminal] /] end]
+            if {$port eq "core_clk"} {
+                continue
+            }
+            set direction [get_property $terminal direction]
+            set net [get_nets -quiet $prefix$port]
+            set transition none
+            set capacitance none
+            if {$net ne ""} {
+                set loads {}
+                set drivers {}
+                foreach pin [get_pins -quiet -of_objects $net] {
+                    if {[get_property $pin is_hierarchical]} {
+                        continue
+                    }
+                    if {[get_property $pin direction] eq "input"} {
+                        lappend loads $pin
+                    } else {
+                        lappend drivers $pin
+                    }
+                }
+                set transition [worst_slew [expr {$direction eq "output" ? $drivers : $loads}]]
+                set capacitance [net_capacitance $net]
+            }
+            puts $handle "pin $instance $port $direction $transition $capacitance"
+        }
+    }
+    puts $handle "end [llength $instances]"
+    close $handle
+    puts "FLAT environment $corner [llength $instances] instances"
+}
+
+# ----------------------------------------------------------------------------
 # Worst hold paths
 # ----------------------------------------------------------------------------
 # One path for each endpoint. The count leaves room for the top's listing,

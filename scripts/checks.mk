@@ -42,7 +42,7 @@ checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_
 
 .PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
         check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
-        check-partition-clocks check-hold check-cells check-picker
+        check-partition-clocks check-hold check-cells check-picker check-crosstalk
 
 define newline
 
@@ -53,7 +53,7 @@ endef
 CHECKS_DESIGN ?= design.json
 
 checks: check-four-state check-passthrough check-scan check-flat check-clocks check-budgets \
-        check-partition-clocks check-hold check-cells check-picker
+        check-partition-clocks check-hold check-cells check-picker check-crosstalk
 
 # ============================================================================
 # Four-state simulation
@@ -114,7 +114,7 @@ define checks_flat_run
 	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
 	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION))" \
 	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(2)) $(call checks_partitions,$(2))" \
-	    CHECK_PORTS=$(CHECKS_DIR)/flat/ports_$(1)_$(2).txt \
+	    CHECK_PORTS=$(CHECKS_DIR)/flat/ports_$(1)_$(2).txt CHECK_ENVIRONMENT=$(CHECKS_DIR)/flat/environment_$(1)_$(2).txt \
 	    $(if $(filter func,$(1)),CHECK_ARRIVALS=$(CHECKS_DIR)/flat/arrivals_$(2).txt CHECK_ENTRIES=$(CHECKS_DIR)/flat/entries_$(2).txt) \
 	    $(if $(filter func:$(CHECKS_HOLD_CORNER),$(1):$(2)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/flat/hold_paths_$(2).txt) \
 	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/flat/$(1)_$(2).log 2>&1
@@ -139,24 +139,28 @@ check-clocks: check-flat-runs
 	    --entries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CHECKS_DIR)/flat/entries_$(corner).txt) \
 	    --table $(CHECKS_DIR)/clocks.txt --source "$(checks_source)" $(call checks_document,clock_arrival.rst)
 
-# Port figures come from every flat run
-check-budgets: check-flat-runs
+# Port figures come from every flat run, and the transitions and loads that
+# the partition's own timing assumed from its runs alone in the same modes
+check-budgets: check-flat-runs check-partition-runs
 	$(PYTHON) scripts/check_budgets.py --config signoff/$(PARTITION).toml \
 	    --sdc $(foreach mode,$(CHECKS_MODES),$(mode)=constraints/$(PARTITION)_$(mode).sdc) \
 	    --ports $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/ports_$(mode)_$(corner).txt)) \
+	    --environment $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/environment_$(mode)_$(corner).txt)) \
+	    --assumed $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/partition/environment_$(mode)_$(corner).txt)) \
 	    --table $(CHECKS_DIR)/budgets.txt --source "$(checks_source)" $(call checks_document,partition_budgets.rst)
 
 # The partition alone, on its own constraints, for its share of the budget
 check-partition-runs: check-parasitics
 	mkdir -p $(CHECKS_DIR)/partition
 	rm -f $(CHECKS_DIR)/partition/*
-	$(foreach corner,$(CHECKS_CORNERS),-env CHECK_CORNER=$(corner) CHECK_MODE=func \
-	    CHECK_REPORTS=$(CHECKS_DIR)/partition/func_$(corner) CHECK_TOP=$(PARTITION) \
-	    CHECK_SDC=constraints/$(PARTITION)_func.sdc CHECK_NETLISTS=$(call checks_netlist,$(PARTITION)) \
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),-env CHECK_CORNER=$(corner) CHECK_MODE=$(mode) \
+	    CHECK_REPORTS=$(CHECKS_DIR)/partition/$(mode)_$(corner) CHECK_TOP=$(PARTITION) \
+	    CHECK_SDC=constraints/$(PARTITION)_$(mode).sdc CHECK_NETLISTS=$(call checks_netlist,$(PARTITION)) \
 	    CHECK_SPEFS="- $(call checks_spef,$(PARTITION),$(corner))" \
-	    CHECK_ARRIVALS=$(CHECKS_DIR)/partition/arrivals_$(corner).txt \
-	    $(if $(filter $(CHECKS_HOLD_CORNER),$(corner)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/partition/hold_paths_$(corner).txt) \
-	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/partition/func_$(corner).log 2>&1$(newline))
+	    CHECK_ENVIRONMENT=$(CHECKS_DIR)/partition/environment_$(mode)_$(corner).txt \
+	    $(if $(filter func,$(mode)),CHECK_ARRIVALS=$(CHECKS_DIR)/partition/arrivals_$(corner).txt) \
+	    $(if $(filter func:$(CHECKS_HOLD_CORNER),$(mode):$(corner)),CHECK_HOLD_PATHS=$(CHECKS_DIR)/partition/hold_paths_$(corner).txt) \
+	    $(CHECKS_TIMER) scripts/check_flat.tcl > $(CHECKS_DIR)/partition/$(mode)_$(corner).log 2>&1$(newline)))
 
 check-partition-clocks: check-partition-runs
 	$(PYTHON) scripts/check_clocks.py --netlists $(call checks_netlist,$(PARTITION)) --top $(PARTITION) \
@@ -169,6 +173,59 @@ check-hold: check-flat-runs check-partition-runs
 	$(PYTHON) scripts/check_hold.py --corner $(CHECKS_HOLD_CORNER) \
 	    --paths $(PARTITION)=$(CHECKS_DIR)/partition/hold_paths_$(CHECKS_HOLD_CORNER).txt $(TOP)=$(CHECKS_DIR)/flat/hold_paths_$(CHECKS_HOLD_CORNER).txt \
 	    --table $(CHECKS_DIR)/hold.txt
+
+# ============================================================================
+# Crosstalk on the top
+# ============================================================================
+# The timer grounds every coupling capacitance, so setup is bounded with
+# each one counted twice and hold with none. The glitch estimate reads the
+# top's SPEF at every corner against the kit's DC noise margins.
+CROSSTALK_DIR     ?= $(CHECKS_DIR)/crosstalk
+CROSSTALK_SETUP   ?= SS
+CROSSTALK_HOLD    ?= FF
+CROSSTALK_VIEWS   ?= top flat
+CROSSTALK_KIT     ?= $(PDK_ROOT)/asap7
+CROSSTALK_CELLS   ?= INVx1 NAND2x1 NOR2x1
+CROSSTALK_FLAVORS ?= R L SL
+CROSSTALK_PARTITION_COUPLING ?= 1
+
+# The cell libraries of a corner, as flow/common/platform.tcl lists them
+crosstalk_libs = $(foreach flavor,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                     INVBUF_$(flavor)_$(1)_nldm_220122.lib.gz SIMPLE_$(flavor)_$(1)_nldm_211120.lib.gz \
+                     AO_$(flavor)_$(1)_nldm_211120.lib.gz OA_$(flavor)_$(1)_nldm_211120.lib.gz \
+                     SEQ_$(flavor)_$(1)_nldm_220123.lib))
+
+# crosstalk_run VIEW MODE CHECK CORNER COUPLING
+define crosstalk_run
+	-env CHECK_CORNER=$(4) CHECK_MODE=$(2) CHECK_VIEW=$(1) CHECK_SIDE=$(3) CHECK_COUPLING=$(5) \
+	    CHECK_PARTITION_COUPLING=$(CROSSTALK_PARTITION_COUPLING) \
+	    CHECK_REPORTS=$(CROSSTALK_DIR)/$(1)_$(2)_$(3) CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(2).sdc \
+	    CHECK_VIEWS="$(if $(filter top,$(1)),$(PARTITION_DIR)/$(PARTITION)_$(4).lib)" \
+	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(if $(filter flat,$(1)),$(call checks_netlist,$(PARTITION)))" \
+	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(4)) $(if $(filter flat,$(1)),$(call checks_partitions,$(4)))" \
+	    $(CHECKS_TIMER) scripts/check_crosstalk.tcl > $(CROSSTALK_DIR)/$(1)_$(2)_$(3).log 2>&1
+
+endef
+
+.PHONY: check-crosstalk
+check-crosstalk:
+	rm -rf $(CROSSTALK_DIR)
+	mkdir -p $(CROSSTALK_DIR)
+	$(foreach view,$(CROSSTALK_VIEWS),$(foreach mode,$(CHECKS_MODES), \
+	    $(call crosstalk_run,$(view),$(mode),setup,$(CROSSTALK_SETUP),2)$(call crosstalk_run,$(view),$(mode),hold,$(CROSSTALK_HOLD),0)))
+	$(foreach corner,$(CHECKS_CORNERS),$(PYTHON) scripts/noise_margin.py --corner $(corner) \
+	    --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_220122.lib.gz \
+	    --kit $(CROSSTALK_KIT) --cells $(CROSSTALK_CELLS) --flavors $(CROSSTALK_FLAVORS) \
+	    --work $(CROSSTALK_DIR)/spice --out $(CROSSTALK_DIR)/margins_$(corner).txt -- $(CHECKS_SPICE)$(newline))
+	$(PYTHON) scripts/check_crosstalk.py --source "$(checks_source)" --sdc constraints/$(TOP)_func.sdc \
+	    --runs $(foreach view,$(CROSSTALK_VIEWS),$(foreach mode,$(CHECKS_MODES),$(foreach check,setup hold, \
+	        $(view):$(mode):$(check)=$(CROSSTALK_DIR)/$(view)_$(mode)_$(check)))) \
+	    --spef $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(call checks_spef,$(TOP),$(corner))) \
+	    --partition-spef $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(call checks_spef,$(PARTITION),$(corner))) \
+	    --liberty $(foreach corner,$(CHECKS_CORNERS),$(foreach lib,$(call crosstalk_libs,$(corner)) $(PARTITION_DIR)/$(PARTITION)_$(corner).lib,$(corner)=$(lib))) \
+	    --margins $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CROSSTALK_DIR)/margins_$(corner).txt) \
+	    --def $(call checks_def,$(TOP)) --partition-lef $(CHECKS_PARTITION_LEF) \
+	    --table $(CHECKS_DIR)/crosstalk.txt --tsv $(CHECKS_DIR)/crosstalk_nets.tsv
 
 # ============================================================================
 # Cells
