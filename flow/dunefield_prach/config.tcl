@@ -55,6 +55,8 @@ set scan_chains         4
 # Placement
 # ----------------------------------------------------------------------------
 set place_density       0.60
+set centre_units        u_centre_forward.*
+set centre_band         60.0
 set max_fanout          32
 set stitch_column       5.0
 
@@ -67,6 +69,15 @@ set hop_flop            SDFHx4_ASAP7_75t_R
 set hop_layers          M5-M7
 set hop_slew_limit      150
 set hop_repeater        BUFx4_ASAP7_75t_R
+
+# Each partition input is driven from a buffer at its pin, as the partition's
+# sign-off assumes, and so is each output whose net runs farther than the
+# span below (about 5 fF of wire on M2 to M4 with its loads).
+set partition_input_buffer  BUFx12f_ASAP7_75t_L
+set partition_input_driver  BUFx6f_ASAP7_75t_L
+set partition_output_buffer BUFx4_ASAP7_75t_R
+set partition_output_span   15.0
+set partition_pin_offset    1.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -82,6 +93,7 @@ set root_inset          6.0
 set leaf_offset         3.0
 set delay_buffer        BUFx2_ASAP7_75t_L
 set delay_step          20
+set delay_trim_buffers  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set max_delay_chain     40
 set hold_margin         5
 
@@ -108,3 +120,8 @@ foreach flavor {R L SL} {
 # The platform leaves M8 and M9 without resistance. These are the extraction
 # rules' values in kohm/um, so that drop analysis can run on the mesh.
 set mesh_resistance     {M8 8.4e-3 M9 8.9e-3}
+set extraction_max_res  100000
+
+# Repair on the crosstalk bound's parasitics after routing
+set bound_setup_margin  5
+set bound_hold_margin   3

@@ -249,6 +249,7 @@ foreach cluster $clusters {
     set insertion [expr {($early + $late) / 2}]
     set target [expr {[get_property $partition_pin arrival_max_rise] + $insertion - $lead}]
     set chain 0
+    set delay_cells {}
     while {1} {
         set mean [lindex [arrival_spread $cluster_pins($cluster)] 1]
         if {$target - $mean < $delay_step / 2 || $chain >= $max_delay_chain} break
@@ -256,8 +257,35 @@ foreach cluster $clusters {
         insert_buffer -buffer_cell $delay_buffer -load_pins [list clock_leaf_$cluster/A] \
             -buffer_name clock_delay_${cluster}_$chain -net_name clock_delayed_${cluster}_$chain \
             -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
+        lappend delay_cells [[[[$block findInst clock_leaf_$cluster] findITerm A] getNet] getName]
         estimate_parasitics -placement
         incr chain
+    }
+
+    # Trim by threshold flavour
+    # A whole delay cell is too coarse a step: it left the rows' spine flops
+    # up to 17 ps apart after routing. Each cell of the chain, last first,
+    # takes the flavour that brings the cluster's mean nearest its target.
+    # The early leaf keeps its whole cells, on which its lead was set.
+    if {$cluster eq "early"} {
+        set delay_cells {}
+    }
+    foreach net [lreverse $delay_cells] {
+        set cell [get_full_name [get_property [get_pins -of_objects [get_nets $net] -filter "direction==output"] instance]]
+        set best_master [get_property [get_cells $cell] ref_name]
+        set best_error  [expr {abs($target - $mean)}]
+        foreach master $delay_trim_buffers {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set trial [lindex [arrival_spread $cluster_pins($cluster)] 1]
+            if {abs($target - $trial) < $best_error} {
+                set best_master $master
+                set best_error  [expr {abs($target - $trial)}]
+            }
+        }
+        replace_cell $cell $best_master
+        estimate_parasitics -placement
+        set mean [lindex [arrival_spread $cluster_pins($cluster)] 1]
     }
     puts [format "Clock: cluster %s (row %d) partition insertion %.1f to %.1f ps, spine flops at %.1f ps against %.1f ps, %d delay cells" \
         $cluster $row $early $late $mean $target $chain]

@@ -20,15 +20,71 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 dict for {layer resistance} $mesh_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
-# Sign-off reads setup up to about 7 ps worse than this extraction (run R19,
-# u_centre_return to u_eigen_combiner), so setup repair keeps 10 ps in hand.
+
+# Sign-off's extraction keeps each wire segment whole, however long, as one
+# resistor with its load at the far end, which reads a long net slower than a
+# segmented one (a 300 um ingress net 51 ps slower). The extractions here are
+# kept whole as well, by a resistance limit above any wire's. Setup repair
+# keeps 10 ps in hand.
+set extraction_args [list -ext_model_file $extraction_rules -max_res $extraction_max_res]
 repair_routed_timing \
     -setup_margin 10 \
     -hold_margin  2 \
-    -extract_args [list -ext_model_file $extraction_rules] \
+    -extract_args $extraction_args \
     -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 set markers [finish_route]
 puts "Final: $markers router markers left after mending"
+
+# ----------------------------------------------------------------------------
+# Crosstalk bound repair
+# ----------------------------------------------------------------------------
+# Sign-off counts every coupling capacitance as grounded. The top's own
+# bound counts it twice for setup at SS and not at all for hold at FF, as if
+# each neighbour switched against the net or with it. Cells are sized for
+# setup and padded for hold on those parasitics, then the cells that moved
+# are routed again.
+global_route -start_incremental
+extract_parasitics {*}$extraction_args
+write_spef $build_dir/bound.spef
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+read_spef -coupling_reduction_factor 2 $build_dir/bound.spef
+puts [format "Final: bound setup before repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+repair_timing -setup -sequence size,vt_swap,buffer -skip_pin_swap -setup_margin $bound_setup_margin
+puts [format "Final: bound setup after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+report_checks -path_delay max -corner SS -group_path_count 20 -format end > $build_dir/reports/bound_setup.txt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $build_dir/reports/bound_setup.txt
+
+read_spef -coupling_reduction_factor 0 $build_dir/bound.spef
+puts [format "Final: bound hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+repair_timing -hold -hold_margin $bound_hold_margin
+puts [format "Final: bound hold after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+detailed_placement
+
+set changed 0
+set rewired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $rewired [$net getName]] < 0} {
+            odb::dbWire_destroy [$net getWire]
+            lappend rewired [$net getName]
+        }
+    }
+}
+puts "Final: $changed cells added, sized or moved by the bound repair, [llength $rewired] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1
+set markers [finish_route]
+puts "Final: $markers router markers left after the bound repair"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -58,7 +114,7 @@ write_verilog $build_dir/final.v
 dict for {layer resistance} $mesh_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$extraction_args
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 

@@ -24,6 +24,23 @@ foreach inst [hop_registers] {
 }
 puts "Place: [llength [hop_registers]] pass-through hop registers as $hop_flop"
 
+# The centre forward stage feeds every partition, north and south alike.
+# Pulled north by its sources it stood up to 390 um from the south rows, so
+# its registers are kept to a band at the middle of the die.
+set die    [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set half   [ord::microns_to_dbu [expr {$centre_band / 2.0}]]
+set region [odb::dbRegion_create $block centre_forward]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$die xMin] [expr {$middle - $half}] [$die xMax] [expr {$middle + $half}]
+set group [odb::dbGroup_create $region centre_forward]
+foreach inst [$block getInsts] {
+    if {[string match $centre_units [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+puts "Place: [llength [$group getInsts]] centre forward registers in a band of $centre_band um"
+
 global_placement -skip_io -density $place_density
 source flow/common/scan_stitch.tcl
 global_placement -skip_io -incremental -timing_driven -density $place_density
@@ -52,6 +69,97 @@ foreach port [get_ports {pass_in[*]}] {
 }
 remove_buffers $pass_buffers
 puts "Place: [llength $pass_buffers] pass_in port buffers taken out"
+
+# ----------------------------------------------------------------------------
+# Partition pin buffers
+# ----------------------------------------------------------------------------
+# The partition is signed off with a buffer driving each input at its pin and
+# a light load on each output. Every input therefore gets its own buffer at
+# the pin, as does every output whose net runs farther than
+# partition_output_span. A buffer's edge slows with its input's, so each
+# input buffer is driven by a second one beside it, which sharpens the long
+# net's edge. The buffers and their short nets are held, so that no later
+# repair lengthens those nets or puts a cell on them.
+proc pin_location {iterm} {
+    global block partition_pin_offset
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set offset [ord::microns_to_dbu $partition_pin_offset]
+    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc net_span {net} {
+    set box [$net getTermBBox]
+    expr {[ord::dbu_to_microns [$box getDX]] + [ord::dbu_to_microns [$box getDY]]}
+}
+
+set held_cells {}
+set held_nets  {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set instance [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin eq "core_clk"} continue
+        set name [string map {[ _ ] {}} $pin]
+        if {[$iterm isInputSignal]} {
+            insert_buffer -buffer_cell $partition_input_buffer -load_pins [list $instance/$pin] \
+                -buffer_name partition_input_${instance}_$name -net_name partition_input_${instance}_$name \
+                -location [pin_location $iterm]
+            set net [$iterm getNet]
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    set pin_buffer [$other getInst]
+                }
+            }
+            insert_buffer -buffer_cell $partition_input_driver -load_pins [list "[$pin_buffer getName]/A"] \
+                -buffer_name partition_driver_${instance}_$name -net_name partition_driver_${instance}_$name \
+                -location [pin_location $iterm]
+            set driver_net [[$pin_buffer findITerm A] getNet]
+            lappend held_nets [$driver_net getName]
+            lappend held_cells [$pin_buffer getName]
+            foreach other [$driver_net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend held_cells [[$other getInst] getName]
+                }
+            }
+        } elseif {[$iterm isOutputSignal] && [net_span $net] > $partition_output_span} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [$load isInputSignal]} {
+                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                }
+            }
+            foreach load [$net getBTerms] {
+                lappend loads [$load getName]
+            }
+            insert_buffer -buffer_cell $partition_output_buffer -load_pins [string map {\\ {}} $loads] \
+                -buffer_name partition_output_${instance}_$name -net_name partition_output_${instance}_$name \
+                -location [pin_location $iterm]
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend held_cells [[$other getInst] getName]
+                }
+            }
+        } else {
+            continue
+        }
+        lappend held_nets [$net getName]
+    }
+}
+set held_cells [get_cells [string map {\\ {}} $held_cells]]
+set held_nets  [get_nets [string map {\\ {}} $held_nets]]
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+puts "Place: [llength $held_cells] partition pin buffers and drivers on [llength $held_nets] held nets"
+detailed_placement
+
 with_hops_held {
     repair_design
     detailed_placement
