@@ -275,7 +275,7 @@ def read_spef(path, keep=None):
                     value = float(fields[3]) * scale
                     net["total"] += value
                     net["coupling"] += value
-                    net["couplings"][fields[2]] += value
+                    net["couplings"][(fields[1], fields[2])] += value
                 else:
                     die(f"unparsed capacitance line in {path}: {line.strip()}")
     if scale is None or not nets:
@@ -289,16 +289,26 @@ def read_spef(path, keep=None):
     for net in nets.values():
         for instance, pin, _, _ in net["conns"]:
             pin_net[(instance, pin)] = net["name"]
+    def node_net(node):
+        key, _, rest = node.partition(":")
+        name = unescape(names.get(key, key))
+        if rest and not rest.isdigit():
+            name = pin_net.get((name, unescape(rest)), None)
+        return name
+
+    # Either node of a coupling line may be the net's own, so the neighbour
+    # is whichever node lies on another net
     for net in nets.values():
         resolved = collections.Counter()
-        for node, value in net["couplings"].items():
-            key, _, rest = node.partition(":")
-            name = unescape(names.get(key, key))
-            if rest and not rest.isdigit():
-                name = pin_net.get((name, unescape(rest)), None)
-            if name not in nets:
-                die(f"coupling of net {net['name']} to {node}, which is on no net of {path}")
-            resolved[name] += value
+        for nodes, value in net["couplings"].items():
+            owners = [node_net(node) for node in nodes]
+            others = [owner for owner in owners if owner != net["name"]]
+            if len(others) != 1:
+                die(f"coupling of net {net['name']} between {nodes[0]} and {nodes[1]} "
+                    f"does not join it to exactly one other net of {path}")
+            if others[0] not in nets:
+                die(f"coupling of net {net['name']} to {nodes}, which is on no net of {path}")
+            resolved[others[0]] += value
         net["couplings"] = resolved
     return nets
 
