@@ -68,7 +68,7 @@ set hop_registers       {u_pass_through[./](north|centre)_stage}
 set hop_flop            SDFHx4_ASAP7_75t_R
 set hop_layers          M5-M7
 set hop_slew_limit      150
-set hop_repeater        BUFx4_ASAP7_75t_R
+set hop_repeater        BUFx6f_ASAP7_75t_R
 
 # Each partition input is driven from a buffer at its pin, as the partition's
 # sign-off assumes, and so is each output whose net runs farther than the
@@ -122,6 +122,11 @@ foreach flavor {R L SL} {
 set mesh_resistance     {M8 8.4e-3 M9 8.9e-3}
 set extraction_max_res  100000
 
+# The platform's via resistances in ohm a cut, which its RC settings give
+# the estimates but the technology LEF leaves out of extraction
+set cut_resistance      {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Repair on the crosstalk bound's parasitics after routing
 set bound_setup_margin  5
 set bound_hold_margin   3
+set bound_rounds        2

@@ -7,6 +7,7 @@ set stage_input $::env(BUILD_DIR)/route.odb
 source flow/common/open.tcl
 source tools/layout_hooks.tcl
 layout_settings
+source flow/dunefield_prach/hops.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
@@ -41,50 +42,62 @@ puts "Final: $markers router markers left after mending"
 # Sign-off counts every coupling capacitance as grounded. The top's own
 # bound counts it twice for setup at SS and not at all for hold at FF, as if
 # each neighbour switched against the net or with it. Cells are sized for
-# setup and padded for hold on those parasitics, then the cells that moved
-# are routed again.
-global_route -start_incremental
-extract_parasitics {*}$extraction_args
-write_spef $build_dir/bound.spef
-set places {}
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# setup and padded for hold on those parasitics, and the cells that moved
+# are routed again. The wires then change, so the round is repeated. The
+# bound is read on the coupled extraction of the routed DEF by the open
+# extractor, whose long wires read slower than this session's extraction
+# (51 ps on one 300 um ingress net at twice the coupling).
+proc bound_slack {side} {
+    format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
-read_spef -coupling_reduction_factor 2 $build_dir/bound.spef
-puts [format "Final: bound setup before repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-repair_timing -setup -sequence size,vt_swap,buffer -skip_pin_swap -setup_margin $bound_setup_margin
-puts [format "Final: bound setup after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-report_checks -path_delay max -corner SS -group_path_count 20 -format end > $build_dir/reports/bound_setup.txt
-report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $build_dir/reports/bound_setup.txt
-
-read_spef -coupling_reduction_factor 0 $build_dir/bound.spef
-puts [format "Final: bound hold before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-repair_timing -hold -hold_margin $bound_hold_margin
-puts [format "Final: bound hold after repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-detailed_placement
-
-set changed 0
-set rewired {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+set ::env(EXTRACT_DEF)  $build_dir/bound.def
+set ::env(EXTRACT_SPEF) $build_dir/bound.spef
+for {set round 1} {$round <= $bound_rounds} {incr round} {
+    global_route -start_incremental
+    write_def $build_dir/bound.def
+    exec {*}$::env(EXTRACTOR) flow/$design/extract.tcl > $build_dir/logs/bound_extract_$round.log 2>@1
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $rewired [$net getName]] < 0} {
-            odb::dbWire_destroy [$net getWire]
-            lappend rewired [$net getName]
+
+    read_spef -coupling_reduction_factor 2 $build_dir/bound.spef
+    set setup_before [bound_slack max]
+    repair_timing -setup -sequence size,vt_swap,buffer -skip_pin_swap -skip_size_down -setup_margin $bound_setup_margin
+    puts "Final: round $round bound setup $setup_before -> [bound_slack max] ps"
+    report_checks -path_delay max -corner SS -group_path_count 20 -format end > $build_dir/reports/bound_setup_$round.txt
+    report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $build_dir/reports/bound_setup_$round.txt
+
+    read_spef -coupling_reduction_factor 0 $build_dir/bound.spef
+    set hold_before [bound_slack min]
+    with_hops_held {
+        repair_timing -hold -hold_margin $bound_hold_margin
+    }
+    puts "Final: round $round bound hold $hold_before -> [bound_slack min] ps"
+    detailed_placement
+
+    set changed 0
+    set rewired {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $rewired [$net getName]] < 0} {
+                odb::dbWire_destroy [$net getWire]
+                lappend rewired [$net getName]
+            }
         }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1
+    set markers [finish_route]
+    puts "Final: round $round, $changed cells added, sized or moved, [llength $rewired] nets routed again, $markers router markers left"
 }
-puts "Final: $changed cells added, sized or moved by the bound repair, [llength $rewired] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/final_drc.rpt -verbose 1
-set markers [finish_route]
-puts "Final: $markers router markers left after the bound repair"
 
 # ----------------------------------------------------------------------------
 # Fill

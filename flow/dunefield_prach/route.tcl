@@ -43,6 +43,10 @@ global_route -start_incremental
 # On global routes the estimate sees each hop's own route, so the hops that
 # come near the slew limit take their repeaters here.
 puts "Route: [insert_hop_repeaters $hop_slew_limit $hop_repeater] hop repeaters"
+
+# Hold repair would otherwise trade the repeaters down to BUFx2 for delay,
+# whose weak hold on 100 um of hop lets neighbours throw the quiet wire.
+set_dont_touch [get_cells hop_repeater_*]
 with_hops_held {
     repair_design
     repair_timing -setup -skip_pin_swap
