@@ -62,3 +62,10 @@ endef
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF        = signoff
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The top's bound repair reads coupled parasitics from OpenROAD's extractor,
+# which takes the routed DEF, since it can't read laypnr's database.
+export EXTRACTOR = openroad -no_splash -exit -threads $(NUM_THREADS)
