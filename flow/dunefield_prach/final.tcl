@@ -46,7 +46,9 @@ puts "Final: $markers router markers left after mending"
 # are routed again. The wires then change, so the round is repeated. The
 # bound is read on the coupled extraction of the routed DEF by the open
 # extractor, whose long wires read slower than this session's extraction
-# (51 ps on one 300 um ingress net at twice the coupling).
+# (51 ps on one 300 um ingress net at twice the coupling). The constraints
+# are read again after each SPEF, because the ports' delays count from the
+# mean clock arrival, which was 23 ps early on the estimated clock wires.
 proc bound_slack {side} {
     format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
@@ -63,6 +65,7 @@ for {set round 1} {$round <= $bound_rounds} {incr round} {
     }
 
     read_spef -coupling_reduction_factor 2 $build_dir/bound.spef
+    read_sdc $::env(SDC_FILE)
     set setup_before [bound_slack max]
     repair_timing -setup -sequence size,vt_swap,buffer -skip_pin_swap -skip_size_down -setup_margin $bound_setup_margin
     puts "Final: round $round bound setup $setup_before -> [bound_slack max] ps"
@@ -70,6 +73,7 @@ for {set round 1} {$round <= $bound_rounds} {incr round} {
     report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $build_dir/reports/bound_setup_$round.txt
 
     read_spef -coupling_reduction_factor 0 $build_dir/bound.spef
+    read_sdc $::env(SDC_FILE)
     set hold_before [bound_slack min]
     with_hops_held {
         repair_timing -hold -hold_margin $bound_hold_margin
