@@ -77,6 +77,9 @@ PIN_CLASS = [
 # Steps by the name prefix that they give their cells
 STEP_PREFIX = [
     ("hop_repeater", "hop repeaters"),
+    ("partition_input", "partition pin buffers"),
+    ("partition_driver", "partition pin buffers"),
+    ("partition_output", "partition pin buffers"),
     ("input", "port buffer (input)"),
     ("output", "port buffer (output)"),
     ("load_slew", "electrical repair"),
@@ -538,6 +541,8 @@ def main():
             return "slew on the hop's global route"
         if step.startswith("port buffer"):
             return "every switching port is buffered"
+        if step == "partition pin buffers":
+            return "the partition's assumed pin transition and load"
         if step == "hold repair":
             return "hold"
         if step == "setup repair":
