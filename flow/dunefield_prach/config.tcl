@@ -102,7 +102,7 @@ set hold_margin         5
 # of its own that arrives early_lead ps (SS) ahead of its row's spine flops,
 # so that the port's hold is met by the clock instead of by delay cells.
 set early_sinks         {u_pass_through[./]north_stage}
-set early_lead          30
+set early_lead          27
 
 # ----------------------------------------------------------------------------
 # Routing and finish

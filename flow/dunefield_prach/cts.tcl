@@ -266,10 +266,6 @@ foreach cluster $clusters {
     # A whole delay cell is too coarse a step: it left the rows' spine flops
     # up to 17 ps apart after routing. Each cell of the chain, last first,
     # takes the flavour that brings the cluster's mean nearest its target.
-    # The early leaf keeps its whole cells, on which its lead was set.
-    if {$cluster eq "early"} {
-        set delay_cells {}
-    }
     foreach net [lreverse $delay_cells] {
         set cell [get_full_name [get_property [get_pins -of_objects [get_nets $net] -filter "direction==output"] instance]]
         set best_master [get_property [get_cells $cell] ref_name]
