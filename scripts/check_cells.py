@@ -20,7 +20,8 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 # Cell classes go by name where a step names its cells: clock_* is the
 # hand-placed trunk, clkbuf_* the tree builder's, REPEATER_NAME the repair's
 # buffers and inverters (input and output at the ports, hop_repeater_N on
-# the pass-through's hops) and _N_ synthesis.
+# the pass-through's hops, partition_input_*, partition_driver_* and
+# partition_output_* at the partition pins) and _N_ synthesis.
 # Masters give the rest: SDF scan flops, ICG clock gates in the clock tree,
 # and fill, decap and tap cells. The noise-floor ECO names the added logic's
 # cells eco_N after synthesis's _N_, and the inverters that give a leaf its
@@ -29,7 +30,7 @@ HOLD_NAME = re.compile(r"^hold\d+$")
 # step's cells are not counted as logic.
 CLOCK_NAME = re.compile(r"^(clock_|clkbuf_)")
 ECO_NAME = re.compile(r"^eco_(\d+|operand_inverter_\d+)$")
-REPEATER_NAME = re.compile(r"^((load_slew|rebuffer|input|output|fanout|max_length)\d+|hop_repeater_\d+)$")
+REPEATER_NAME = re.compile(r"^((load_slew|rebuffer|input|output|fanout|max_length)\d+|hop_repeater_\d+|partition_(input|driver|output)_\w+)$")
 SYNTHESIS_NAME = re.compile(r"^([\w.\[\]]+\.)?_\d+_$")
 PHYSICAL_CLASSES = {"FILLER": "fill", "DECAP": "decap", "TAPCELL": "tap"}
 CLASS_ORDER = ["functional", "scan flops", "clock tree", "repeaters", "hold buffers",

@@ -30,17 +30,34 @@ def sha256(path):
 # unescape the slashes in instance and net names. Die area, component count
 # and a hash of everything from the die area on (rows, components, pins,
 # blockages, special nets and nets), with that escape and the spacing taken
-# out, must therefore agree. The header lines are not compared.
+# out, must therefore agree. The export also writes a group's members in
+# another order, so each group is compared as a sorted list. The header
+# lines are not compared.
 def layout_key(path):
     die = None
     count = None
     total = hashlib.sha256()
+    groups = False
+    statement = []
     with open(path) as stream:
         for line in stream:
             if line.startswith("DIEAREA"):
                 die = line.strip()
             elif line.startswith("COMPONENTS "):
                 count = int(line.split()[1])
+            elif line.startswith("GROUPS "):
+                groups = True
+            elif line.startswith("END GROUPS"):
+                groups = False
+            elif groups:
+                statement += line.replace("\\/", "/").split()
+                if statement and statement[-1] == ";":
+                    members = statement[2:statement.index("+")] if "+" in statement else statement[2:-1]
+                    rest = statement[statement.index("+"):] if "+" in statement else [";"]
+                    line = " ".join(statement[:2] + sorted(members) + rest) + "\n"
+                    statement = []
+                else:
+                    continue
             if die is not None:
                 total.update(" ".join(line.replace("\\/", "/").split()).encode() + b"\n")
     if die is None or count is None:
