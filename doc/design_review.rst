@@ -19,7 +19,11 @@ way on the requirements and the plan alone before its RTL was merged. Rows
 U1 to U4 come from the review of release 2.1's plan for the top's own cells
 (the specification, section 2.2), made on the requirements, the analysis of
 release 2.0's layout and the plan, with the trial layout of the plan to
-read from.
+read from. Rows X1 to X6 come from the review of release 2.2's crosstalk
+estimate (the specification, section 10), made by working a hop between
+two switching hops, scan_en into the far partitions and a top net over a
+partition through the estimate by hand and by circuit simulation of the
+extracted wires, on trial R21J.
 
 Each row names the bench run (``+test=NAME`` of the top testbench), the model
 test in ``tests/test_model.py`` or the flow result that covers it. A run
@@ -438,3 +442,63 @@ following table.
        judged by the sign-off's clocks check, which read 41.0 ps in run
        R19.
      - the sign-off's clocks check (port skew at SS, TT and FF) of run R19
+   * - X1
+     - The SPEF reader charged each coupling to the second node of its
+       line. Where the other net is written first, the victim became its
+       own aggressor. On trial R21J that was 50% of all coupling: net
+       _00079_ read 22.0 fF to itself, where its neighbours are _00074_
+       (10.7 fF), _00073_ (6.5 fF) and _00071_ (4.2 fF).
+     - major
+     - A coupling is charged to whichever node lies on another net, and a
+       coupling that joins a net to itself stops the check. The nets over
+       the noise margin on R21L went from 192 to 451 at SS.
+     - check-crosstalk of runs R21L and R22
+   * - X2
+     - The holding resistance leaves out the wire between the driver and a
+       far coupling. Both hop couplings of hop_wire_105214 (11.45 and 11.26
+       fF) sit behind 1,384 ohm of wire, against 1,192 ohm of holding.
+       Held low at SS the estimate reads 184 mV, under the 195 mV margin,
+       and a circuit simulation of the extracted wires reads 216 mV.
+     - moderate
+     - None in release 2.2. The estimate already fails on the hops, which
+       this would add to. Listed open with the estimate.
+     - open (signoff/pending, crosstalk_glitch)
+   * - X3
+     - Counting coupling twice does not bound two neighbours switching
+       against a net at SS. On hop_wire_105214 a circuit simulation reads
+       140.7 ps for a rising victim against 112.4 ps at twice the
+       coupling, an equivalent factor of 2.74 (2.59 falling).
+     - major
+     - None in release 2.2. The setup bound is stated at a factor of 2 and
+       already fails (section 10). A factor from a circuit calibration of
+       the worst hop and ingress nets is the next step.
+     - open (signoff/pending, crosstalk_setup_bound)
+   * - X4
+     - Counting no coupling does not bound a speed-up at FF. With both
+       neighbours switching with it, hop_wire_105214 reads 27.9 ps against
+       35.1 ps at no coupling, an equivalent factor of -0.18 (-0.28
+       falling). The missing 7 to 9 ps exceed the worst flat hold slack of
+       the bound, on a hop path (u_pass_through.centre_stage[114] SI).
+     - major
+     - None in release 2.2, whose hold bound at no coupling passes by 1.3
+       ps (run R23), short of the 7 to 9 ps. Section 10.4 lists it.
+     - open (specification, section 10.4)
+   * - X5
+     - The class of wires over partitions tested only each segment's
+       midpoint. hop_wire_6505854 runs 10.33 um over a partition and was
+       counted as 1.66 um. Its coupling to the partition's M5 wires is in
+       neither SPEF.
+     - minor
+     - None in release 2.2. Section 10 lists the partition's inner wires
+       under top routes as not estimated.
+     - open (specification, section 10.4)
+   * - X6
+     - scan_en is held at 0 in func, so only the glitch estimate covers it,
+       with a margin from input A of INVx1, NAND2x1 and NOR2x1, not the SE
+       pin of the scan flops. Its receivers inside the partitions get no
+       estimate. The worst scan_en net toward u_partition_3 and
+       u_partition_7, net2914 (BUFx2, 11.14 of 13.26 fF coupled, mostly to
+       hops), reads 191 mV against 231 mV at FF, so it does not fail.
+     - minor
+     - None in release 2.2. Listed with section 10.4.
+     - check-crosstalk of run R22

@@ -327,6 +327,11 @@ to 1.1 ns at SS to the block's own scan budgets of 2.0 ns. They matter to the So
 partition is reused elsewhere. The budgets are listed in the following table
 by port group. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5
 fF, and ``prach_partition_budgets.txt`` in the hand-off gives the same set.
+In a placed context an input pin must therefore see no slower transition
+than that buffer gives it in the partition's own timing, and an output pin
+no more than 5 fF beyond the partition, at SS and FF. The transition limits
+are per pin and stand in the partition budget table of the checks
+(``doc/partition_budgets.rst``), not in the hand-off file.
 
 =========================================== ===== ======= ============ ============
 Ports                                       Dir   Mode    Minimum      Maximum

@@ -379,6 +379,40 @@ about 206,000 in the requirements. Beyond release 2.1, stored polarity in
 the picker, forwards and returns could take up to about 1,600 lone
 inverters, which would bring the block to about 209,000.
 
+2.4 Release 2.2 of the top
+--------------------------
+
+Release 2.2 changes the top's layout alone. Its RTL, the partition and the
+ports are release 2.1's. Five changes answer the crosstalk estimate
+(section 10), the partition's pin environment (section 4) and the spread of
+the spine's leaf clocks. Each one's cost in cells of the top's own is
+listed in the following table, from ``make report-top-cells`` on release
+2.2's layout (run R23).
+
+======================================== ======== ==================================================
+Change                                   Cells    Reason
+======================================== ======== ==================================================
+Delay cells of the leaf drivers trimmed  0        the rows' spine flops stood 17 ps apart after
+by threshold flavour, early leaf at a             routing, and the worst setup path of release 2.1
+lead of 27 ps                                     ran between two of them
+Centre forward stage held to a 60 um     0        its registers stood up to 390 um from the south
+band at the die's middle                          partitions that they feed
+A BUFx12f at every partition input, a    1,145    the partition is signed off with a buffer at each
+BUFx6f driving it, and a BUFx4 at each            pin and 5 fF on each output, and release 2.1's
+output whose net spans over 15 um                 inputs saw up to 177.6 ps against 15.2 ps at SS
+Repair on the crosstalk bound after      928      sizing for setup with the top's coupling counted
+routing, two rounds                               twice and hold cells with it counted as zero
+                                                  (543 hold cells, 385 setup buffers)
+Hop repeaters BUFx6f in place of BUFx4,  0        hold repair had traded them down to BUFx2, whose
+held against resizing                             weak hold let neighbours throw the quiet wire
+======================================== ======== ==================================================
+
+The top then places 22,655 cells of its own, against 20,298 in release
+2.1, and the block 8 x 23,797 + 22,655 = 213,031. The plan for the top is
+now 22,700 cells as placed. Of the top's 6,608 cells added by layout, hold
+cells are 1,904 (1,717 on the pass-through), hop repeaters 1,061, the
+partition pin buffers 1,145 and the port buffers 702.
+
 3. Occasion schedule and throughput
 ===================================
 
@@ -482,6 +516,15 @@ inputs take a negative minimum delay, and its outputs a minimum delay, that
 cover the spine-to-partition skew of the south pair. Hold repair on those paths then
 lands inside the partitions and not in the spine, whose vertical tracks the
 pass-through fills.
+
+The partition's sign-off drives each input from a BUFx4_ASAP7_75t_R at the
+pin and loads each output with 5 fF. In every placed context an input must
+therefore see no slower transition at its loads inside the partition than
+that buffer gives them in the partition's own timing (14.5 to 15.9 ps at SS
+and 6.4 to 7.2 ps at FF, by pin), and an output must carry no more than 5
+fF beyond the partition. These limits belong to the same set of budgets as
+the arrivals, and ``make check-budgets`` measures both in all eight
+contexts at SS and FF on the flat timing of the extracted layouts.
 
 5. Floorplan
 ============
@@ -904,3 +947,113 @@ Over each partition, M6 and M7 straps at the spine's pitches carry the
 partition's M5 straps up to the M8 mesh. Vias stacked straight from M5 to M8
 would leave M6 pads taller than the 0.64 um that M6 allows across its
 direction, and V7 cuts without M7 enclosure.
+
+10. Crosstalk
+=============
+
+10.1 What is read
+-----------------
+
+The sign-off times the top and the partition on their extracted SPEF, read
+with OpenROAD's ``read_spef``, which counts every coupling capacitance as
+grounded. No check of the sign-off reads the delay that a switching
+neighbour adds or the glitch on a quiet net. The partition is routed with
+the router's crosstalk cures and the top without them since release 2.1
+(section 2.3). The top's own crosstalk estimate, ``make check-crosstalk``
+(``scripts/check_crosstalk.tcl`` and ``scripts/check_crosstalk.py``), reads
+the sign-off's extracted parasitics of the routed top and of the flat
+design, and is part of ``make checks``. It is an estimate and a bound, not a
+sign-off analysis.
+
+10.2 Delay bound
+----------------
+
+Setup is timed at SS with every coupling capacitance of the top counted
+twice, as if each neighbour switched against the net, and hold at FF with
+the coupling counted as zero, as if each switched with it. Both modes are
+timed, on the top with the partition's timing views and flat with the
+partition's netlist and SPEF under each instance. The partition's own
+coupling keeps the factor of its sign-off, 1, because the bound is on the
+top's wires. A negative slack fails the check. The report gives the worst
+paths of each run and, for each net on them with over 1 fF of coupling,
+the stage delay, the coupling and its share of the net's capacitance.
+
+10.3 Glitch estimate
+--------------------
+
+Every top net with a load is judged, held low and held high, at SS and FF.
+The peak is Vp = VDD x sum(Rh x Cc / (Rh x Ctot + t)) over the neighbours,
+capped at VDD x Cc / Ctot, where Cc is each coupling, Ctot the net's
+capacitance with its pins, t the neighbour's output transition and Rh the
+driver's holding resistance, taken as the slope of its delay table against
+load divided by ln 2. Every neighbour is taken to switch at once. The noise
+margin is the least over INVx1, NAND2x1 and NOR2x1 in the three flavours of
+the kit's cell netlists and BSIM-CMG models, from the unity-gain points of
+their transfer curves under a slow ramp (``scripts/noise_margin.py``). The
+margins are listed in the following table.
+
+====== ======== ============ ============ ========================
+Corner VDD      Low margin   High margin  Limiting cell
+====== ======== ============ ============ ========================
+SS     0.63 V   195 mV       234 mV       NAND2x1 SL, NOR2x1 SL
+FF     0.77 V   231 mV       289 mV       NAND2x1 SL, NOR2x1 SL
+====== ======== ============ ============ ========================
+
+Results are given by the net classes of ``make report-top-cells``.
+
+10.4 What is left out
+---------------------
+
+The estimate leaves out timing windows and logic correlation, so constant
+nets (scan_en and the reset in func mode) count as aggressors and every
+neighbour switches at the worst moment. The sign-off extracts one set of
+wires for every corner, so the FF figures rest on the SS capacitance. The
+partition's inner wires under top routes are in neither SPEF, since the top
+is extracted against the partition's abstract. The glitch estimate covers
+top nets only, sees the partition's receivers through their pin
+capacitance, and applies one DC margin to every receiver. The design review
+(rows X2 to X6) shows where the bound and the estimate are not yet bounds:
+two neighbours switching against a hop act as a factor of 2.7 at SS, and
+with it as -0.2 at FF, and the wire between a driver and a far coupling is
+not counted in the holding resistance.
+
+10.5 Results
+------------
+
+The estimate on the sign-off extractions of releases 2.0, 2.1 and 2.2 is
+given in the following table, in ps for the bounds with the failing
+endpoints in brackets, and as nets over the noise margin for the glitch
+estimate. Shift mode meets both bounds with over 0.9 ns of setup slack and
+the same hold slack as func in each release.
+
+======================================== ============ ============= ============
+Figure                                   2.0 (R18)    2.1 (R20)     2.2 (R23)
+======================================== ============ ============= ============
+Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)
+Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3
+Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)
+Hold bound, flat, FF                     +5.5         +1.4          +1.3
+Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386
+======================================== ============ ============= ============
+
+The router's crosstalk cures in release 2.0 bought the delay bound, at
+5,738 buffers. They did not keep the glitch estimate under its margin,
+because most of their buffers were BUFx2 cells on pass-through nets. In
+release 2.2 the four setup misses are the ingress port paths into
+``u_ingress_router.mode`` and ``ingress_ready``, whose input tree carries a
+hold cell of the bound's own hold repair on its shared part, so the hold
+that the port's minimum delay needs at no coupling is paid by the setup
+branch at twice the coupling. The port's budgets are held fixed, so the
+window is left open.
+
+Of release 2.2's 444 nets over the margin at SS, 266 are driven by hold
+cells that the bound's hold repair placed behind the hop repeaters. The
+north stage is clocked about 27 ps ahead of the centre stage, and without
+its coupling the hop reaches the next stage too early at FF. Each such cell
+is a BUFx2 that then drives most of the hop's second half. The hold bound
+was kept in preference, because a hold miss fails at any clock rate, while
+a glitch on a data wire settles before the capture edge unless it comes
+within the register's window, which the estimate does not look at. Placing
+those hold cells at the capturing register, or giving them a stronger
+cell, is the next step. The setup bound and the glitch estimate stay open
+in ``signoff/pending`` with these figures.
