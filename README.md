@@ -40,6 +40,22 @@ above the requirements' estimate of 14,000, after three attempts; the
 specification's plan for the top is now 20,500, and the miss stays in
 `signoff/pending` with the block's 210,674 cells against about 206,000.
 
+**Release 2.2 (open).** Release 2.2 (commit f3fa61f, run R23 from a clean
+clone beside the locked limits) adds the top's own crosstalk estimate
+(`make check-crosstalk`, the specification, section 10), partition pin
+transitions and loads in the budgets, buffers at every partition pin, a
+repair on the crosstalk bound after routing, trimmed spine leaves and a
+test that catches the detector's slot mutant. In R23 the partition's whole
+and release runs gave SIGNOFF PASS; the top's gave SIGNOFF FAIL on the
+record item alone (cell area 3,909.7 against the recorded 3,517.5 um2, wire
+length 436,000 against 420,080 um, from the 2,357 cells that release 2.2
+adds on purpose), with every other item passing (setup +5.9 ps, hold +5.6
+ps). Own checks: check-flat fails (flat setup -3.6 ps on 3 endpoints) and
+check-crosstalk fails (setup bound -28.7 ps top and -33.3 ps flat on the
+ingress mode paths, 444 and 386 nets over the noise margin at SS and FF);
+the others pass. **Release 2.2 is therefore not signed off**; release 2.1
+stays the signed-off release. The misses stand in `signoff/pending`.
+
 ## Releases
 
 Each release is rebuilt from its own commit in a clean checkout with an
@@ -52,6 +68,7 @@ and was judged by the run named in the following table.
 | 1.1 | 51dc468 | R14 (`runs/r14_release.rst`) | noise floor in the detection rule, an ECO on release 1.0's routed top with its RTL and bench changes as patches | not signed off: partition mutants 25 of 30 |
 | 2.0 | 1d454e6 | R18 (`runs/r18_release.rst`) | area taken back by architecture, new outline and die; the noise floor in the main RTL | signed off: SIGNOFF PASS at both levels; the top's own cells over the estimate |
 | 2.1 | 502e2a3 | R20 (`runs/r20_release.rst`) | the top's own cells from 29,432 to 20,298 (crosstalk cures off, pass-through stored inverted, one repeater a hop, early north stage clock); partition unchanged | signed off: SIGNOFF PASS at both levels; the top's own cells over the estimate |
+| 2.2 | f3fa61f | R23 | crosstalk estimate and bound repair, partition pin buffers, trimmed leaves | not signed off: top record (cell area, wire length), flat setup -3.6 ps, crosstalk estimate |
 
 ## Targets and results
 
