@@ -129,4 +129,7 @@ set cut_resistance      {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V
 # Repair on the crosstalk bound's parasitics after routing
 set bound_setup_margin  5
 set bound_hold_margin   3
-set bound_rounds        2
+set bound_rounds        3
+set hold_move_distance  20
+set hold_stub_length    10
+set hold_end_cell       BUFx2_ASAP7_75t_R

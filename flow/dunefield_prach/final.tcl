@@ -49,8 +49,103 @@ puts "Final: $markers router markers left after mending"
 # (51 ps on one 300 um ingress net at twice the coupling). The constraints
 # are read again after each SPEF, because the ports' delays count from the
 # mean clock arrival, which was 23 ps early on the estimated clock wires.
+#
+# Both factors are read at once, twice at SS and none at FF, so that hold
+# repair sees the setup bound of the paths that it pads: read one at a
+# time, a hold cell on an ingress input's shared wire met setup with the
+# coupling grounded and took the mode register's path 29 ps past the bound.
+# A hold cell goes where the repair puts it, halfway along the wire, and
+# then drives the far half with its weak output. Each new hold cell is moved
+# to its load, so that the wire is driven by the cell before it, mostly a
+# repeater or a register, and the hold cell drives a stub. The next round's
+# extraction times the moved cells, so the last round moves none.
 proc bound_slack {side} {
     format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+# Moves each hold cell that is new since the round's start and stands over
+# hold_move_distance from its loads towards their mean position, to
+# hold_stub_length short of it, so that the moved cells spread along the
+# wires' ends rather than pile up among the registers' clock wires; detailed
+# placement then legalises them. Cells near their loads stay, so that the
+# round reroutes no more than it must.
+proc hold_cells_to_loads {places} {
+    global block hold_move_distance hold_stub_length
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || [dict exists $places $name]} {
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            incr xs $x
+            incr ys $y
+            incr count
+        }
+        if {!$count} {
+            continue
+        }
+        set x [expr {$xs / $count}]
+        set y [expr {$ys / $count}]
+        lassign [$inst getLocation] x0 y0
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance < [ord::microns_to_dbu $hold_move_distance]} {
+            continue
+        }
+        set share [expr {double([ord::microns_to_dbu $hold_stub_length]) / $distance}]
+        $inst setLocation [expr {round($x + ($x0 - $x) * $share)}] [expr {round($y + ($y0 - $y) * $share)}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
+# The hop nets are held through hold repair, so an end that a hop register
+# drives directly cannot be padded by it. Such an end gets a hold cell at
+# the end itself, which leaves the hop's wire to the register.
+proc hold_at_held_ends {margin cell} {
+    global block
+    set held [hop_nets]
+    set added 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set ends [find_timing_paths -path_delay min -corner FF -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin]
+        set padded 0
+        foreach end $ends {
+            set pin [get_property $end endpoint]
+            set net [get_nets -of_objects $pin]
+            if {[lsearch -exact $held [get_full_name $net]] < 0} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $pin]] \
+                -buffer_name hold_end -net_name hold_end_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr padded
+        }
+        incr added $padded
+        if {!$padded} break
+    }
+    return $added
 }
 
 set ::env(EXTRACT_DEF)  $build_dir/bound.def
@@ -64,7 +159,8 @@ for {set round 1} {$round <= $bound_rounds} {incr round} {
         dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 
-    read_spef -coupling_reduction_factor 2 $build_dir/bound.spef
+    read_spef -corner SS -coupling_reduction_factor 2 $build_dir/bound.spef
+    read_spef -corner FF -coupling_reduction_factor 0 $build_dir/bound.spef
     read_sdc $::env(SDC_FILE)
     set setup_before [bound_slack max]
     repair_timing -setup -sequence size,vt_swap,buffer -skip_pin_swap -skip_size_down -setup_margin $bound_setup_margin
@@ -72,13 +168,18 @@ for {set round 1} {$round <= $bound_rounds} {incr round} {
     report_checks -path_delay max -corner SS -group_path_count 20 -format end > $build_dir/reports/bound_setup_$round.txt
     report_checks -path_delay max -corner SS -fields {slew cap fanout} >> $build_dir/reports/bound_setup_$round.txt
 
-    read_spef -coupling_reduction_factor 0 $build_dir/bound.spef
-    read_sdc $::env(SDC_FILE)
     set hold_before [bound_slack min]
     with_hops_held {
-        repair_timing -hold -hold_margin $bound_hold_margin
+        repair_timing -hold -hold_margin $bound_hold_margin -setup_margin 0
     }
+    set padded [hold_at_held_ends $bound_hold_margin $hold_end_cell]
+    set moved 0
+    if {$round < $bound_rounds} {
+        set moved [hold_cells_to_loads $places]
+    }
+    puts "Final: round $round, $padded hold cells at ends of held hops, $moved hold cells moved to their loads"
     puts "Final: round $round bound hold $hold_before -> [bound_slack min] ps"
+    report_checks -path_delay min -corner FF -group_path_count 20 -format end > $build_dir/reports/bound_hold_$round.txt
     detailed_placement
 
     set changed 0
@@ -148,5 +249,14 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set worst_clock_slew 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_clock_slew} {
+        set worst_clock_slew $slew
+        set worst_clock_pin [get_full_name $pin]
+    }
+}
+puts [format "Final: worst clock slew at a register %.1f ps, %s" $worst_clock_slew $worst_clock_pin]
 report_clock_skew
 report_design_area
