@@ -31,3 +31,12 @@ CHECKS_TIMER = laypnr -threads $(CHECKS_THREADS) -exit -no_splash
 # ----------------------------------------------------------------------------
 # Transfer curves of the kit's gates, for the noise margins
 CHECKS_SPICE = ngspice -b
+
+# ----------------------------------------------------------------------------
+# Layout log messages
+# ----------------------------------------------------------------------------
+# The placement and route stages' repair counts quoted by report-top-cells
+# (buffers and resizes of the electrical, setup and hold repairs), and the
+# message by which the route stage's repair shows that it cured crosstalk.
+TOP_CELLS_REPAIR_MESSAGES = RSZ-00(2[78]|3[4-9]|32|40|59)|RSZ-9972
+TOP_CELLS_CURE_MESSAGE    = RSZ-9972
