@@ -38,7 +38,7 @@ the clock tree and hold repair were not run in this record.
 
 .. code-block:: text
 
-   [INFO DPL-0009] Utilization: 54.4%
+   Utilization: 54.4%
    worst slack max 33.87
    tns max 0.00
    Place: SLVT 3649 of 41997 cells (8.7 %)

@@ -106,7 +106,7 @@ from scan_in to the first flop of each chain::
 A delay cell takes about three times as long at SS as at FF, and the flow,
 with scan_en free, timed scan_in at the operating period with its 500 ps
 budget, so the repair stopped where the SS setup of that path ran out
-(RSZ-9487). scan_in changes only at the shift clock, like scan_en, and the
+(by the repair's own message). scan_in changes only at the shift clock, like scan_en, and the
 sign-off's shift mode times it at 5.0 ns. The flow's SDC gives scan_in the
 same five-period setup as scan_en, with hold on the launching edge, and the
 third layout met both corners with 88 cells to spare.

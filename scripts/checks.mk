@@ -292,4 +292,5 @@ report-top-cells:
 	$(PYTHON) scripts/top_cells.py --synth $(BUILD)/$(TOP)/synth.v \
 	    $(foreach stage,$(TOP_CELLS_STAGES),--stage $(stage)=$(BUILD)/$(TOP)/$(stage).def) \
 	    --log place=$(BUILD)/$(TOP)/logs/place.log --log route=$(BUILD)/$(TOP)/logs/route.log \
+	    --repair-messages '$(TOP_CELLS_REPAIR_MESSAGES)' --cure-message '$(TOP_CELLS_CURE_MESSAGE)' \
 	    --lef $(TOP_CELLS_LEFS) --out $(CHECKS_DIR)/top_cells.txt --tsv $(CHECKS_DIR)/top_cells.tsv

@@ -280,6 +280,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--log", action="append", default=[],
                         help="NAME=LOG of a stage, whose repair counts are quoted")
+    parser.add_argument("--repair-messages", required=True,
+                        help="regular expression of the log lines that --log quotes")
+    parser.add_argument("--cure-message", required=True,
+                        help="text by which a stage's log shows a crosstalk cure")
     parser.add_argument("--max-fanout", type=int, default=32)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tsv")
@@ -527,12 +531,12 @@ def main():
 
     facts = {root: tree_facts(root) for root in trees}
 
-    # The route stage's noise cure shows in its log as RSZ-9972
+    # The route stage's noise cure shows in its log by its own message
     noise_cures = False
     for item in args.log:
         path = item.partition("=")[2]
         try:
-            noise_cures |= "RSZ-9972" in open(path).read()
+            noise_cures |= args.cure_message in open(path).read()
         except OSError as error:
             die(f"can't read log {path}: {error}")
 
@@ -628,7 +632,7 @@ def main():
         except OSError as error:
             die(f"can't read log {path}: {error}")
         lines = [l for l in text.splitlines()
-                 if re.search(r"RSZ-00(2[78]|3[4-9]|32|40|59)|RSZ-9972", l)]
+                 if re.search(args.repair_messages, l)]
         out.append(f"   Repair messages of the {name} stage:")
         out.extend(f"     {l.strip()}" for l in lines)
         out.append("")
