@@ -13,9 +13,11 @@ from check_netlist import CheckError, cell_class, flavor, lef_files, read_lef
 HOLD_LIMIT = 10.0
 SLVT_LIMIT = 32.0
 
-# The repair names every buffer it adds for hold holdN, and the clock tree,
-# port and setup repairs use other names, so the prefix tells them apart.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# The repair names every buffer it adds for hold holdN, and the top's final
+# stage names the hold cell that it puts at the end of a held hop
+# hold_endN; the clock tree, port and setup repairs use other names, so the
+# prefix tells them apart.
+HOLD_NAME = re.compile(r"^hold(_end)?\d+$")
 
 # Cell classes go by name where a step names its cells: clock_* is the
 # hand-placed trunk, clkbuf_* the tree builder's, REPEATER_NAME the repair's
