@@ -452,7 +452,7 @@ following table.
      - A coupling is charged to whichever node lies on another net, and a
        coupling that joins a net to itself stops the check. The nets over
        the noise margin on R21L went from 192 to 451 at SS.
-     - check-crosstalk of runs R21L and R22
+     - check-crosstalk of runs R21L, R22, R23, R24 and R25
    * - X2
      - The holding resistance leaves out the wire between the driver and a
        far coupling. Both hop couplings of hop_wire_105214 (11.45 and 11.26
@@ -469,10 +469,12 @@ following table.
        140.7 ps for a rising victim against 112.4 ps at twice the
        coupling, an equivalent factor of 2.74 (2.59 falling).
      - major
-     - None in release 2.2. The setup bound is stated at a factor of 2 and
-       already fails (section 10). A factor from a circuit calibration of
+     - None in release 2.2. The setup bound is stated at a factor of 2,
+       which release 2.2 meets by 13.6 ps (run R25). At 2.74 on every
+       coupling the top misses by 48.6 ps on 60 endpoints (section 10.4,
+       a probe of release 2.2's layout). A factor from a circuit calibration of
        the worst hop and ingress nets is the next step.
-     - open (signoff/pending, crosstalk_setup_bound)
+     - open (signoff/pending, crosstalk_bound_factors)
    * - X4
      - Counting no coupling does not bound a speed-up at FF. With both
        neighbours switching with it, hop_wire_105214 reads 27.9 ps against
@@ -480,8 +482,8 @@ following table.
        falling). The missing 7 to 9 ps exceed the worst flat hold slack of
        the bound, on a hop path (u_pass_through.centre_stage[114] SI).
      - major
-     - None in release 2.2, whose hold bound at no coupling passes by 1.3
-       ps (run R23), short of the 7 to 9 ps. Section 10.4 lists it.
+     - None in release 2.2, whose hold bound at no coupling passes by 3.2
+       ps (run R25), short of the 7 to 9 ps. Section 10.4 lists it.
      - open (specification, section 10.4)
    * - X5
      - The class of wires over partitions tested only each segment's
@@ -490,7 +492,8 @@ following table.
        neither SPEF.
      - minor
      - None in release 2.2. Section 10 lists the partition's inner wires
-       under top routes as not estimated.
+       under top routes as not estimated. In run R25, 9 top nets run over a
+       partition by the class's test, none over the margin.
      - open (specification, section 10.4)
    * - X6
      - scan_en is held at 0 in func, so only the glitch estimate covers it,
@@ -500,5 +503,6 @@ following table.
        u_partition_7, net2914 (BUFx2, 11.14 of 13.26 fF coupled, mostly to
        hops), reads 191 mV against 231 mV at FF, so it does not fail.
      - minor
-     - None in release 2.2. Listed with section 10.4.
+     - None in release 2.2. Listed with section 10.4. The net names
+       changed in release 2.2's layout, and the net was not traced again.
      - check-crosstalk of run R22

@@ -214,9 +214,9 @@ latency at each corner.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The SoC must therefore deliver core_clk to the
 block's pin earlier than to its own registers that exchange data with the
-block, by the block's mean latency to its port registers (372 ps at SS and
-231 ps at FF in run R20), so that both sides work on the same edge. The
-pass-through's north stage is clocked up to 41 ps ahead of that mean.
+block, by the block's mean latency to its port registers (364 ps at SS and
+223 ps at FF in run R25), so that both sides work on the same edge. The
+pass-through's north stage is clocked up to 39 ps ahead of that mean.
 
 Inside the block the clock reaches each partition's clock pin through the
 trunk and H-tree of the spine. Its arrival is measured in the flat timing of
@@ -277,7 +277,7 @@ scan_out   out   36    south   chain outputs
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In release
 2.0 a partition's chain holds 850 flops, and the spine's chains 0 to 2 hold
-1,374 flops and chain 3 holds 1,375 (scan shift check of run R20). Release
+1,374 flops and chain 3 holds 1,375 (scan shift check of runs R20 and R25). Release
 1.1's partition chains held 1,570 flops and its spine chains 1,785 to 1,815,
 so a test program for release 1.1 must be regenerated. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
@@ -305,8 +305,8 @@ and are estimates.
 ======================== ============== ====================================
 Item                     Power at TT    Source
 ======================== ============== ====================================
-One partition            23.09 mW       partition sign-off, run R20
-Whole block              207.48 mW      top sign-off, run R20, each partition
+One partition            23.09 mW       partition sign-off, run R25
+Whole block              208.93 mW      top sign-off, run R25, each partition
                                         at its own run's figure
 SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
 ======================== ============== ====================================
@@ -357,8 +357,8 @@ part, and rest on the stated assumption.
 Item                             Extent
 ================================ =============================================
 DRC                              on the sign-off command's sampled windows only
-                                 (40 of 196 in the partition, 378 of 1,888 in
-                                 the block); the rest of each die was not run
+                                 (36 of 144 in the partition, 270 of 1,350 in
+                                 the block, run R25); the rest of each die was not run
                                  through the deck
 SRAM timing                      typical views only, derated at SS and FF, so
                                  every path through an SRAM is an estimate
@@ -370,7 +370,16 @@ Power and IR drop                at TT on the bench workload, with the SRAMs at
                                  the specification's figures (estimates), on
                                  the assumed bump array of section 4
 Electromigration                 not checked; the kit gives no current limits
-Crosstalk                        not analysed
+Crosstalk                        the sign-off grounds every coupling
+                                 capacitance; the top's own estimate
+                                 (``make check-crosstalk``) bounds setup with
+                                 the top's coupling counted twice and hold
+                                 with none, which release 2.2 meets, and
+                                 estimates glitches with every neighbour
+                                 switching at once, which 268 top nets fail
+                                 at SS; timing windows and the partition's
+                                 inner wires under top routes are left out
+                                 (the specification, section 10)
 Scan                             chains shifted in simulation through every
                                  chain; no test patterns were generated and no
                                  fault coverage was measured
@@ -393,6 +402,9 @@ Release Commit  Run   Change
                       function and ports; new outline and die
 2.1     502e2a3 R20   the top's own cells as placed from 29,432 to 20,298,
                       with release 2.0's function, ports, die and partition
+2.2     17679a7 R25   the top's own crosstalk estimate and a repair on its
+                      bound, buffers at every partition pin, trimmed spine
+                      leaves; release 2.1's function, ports, die and partition
 ======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
@@ -457,4 +469,32 @@ Scan                the same 36 chains, ports and lengths; the pass-through's
 Clock               the pass-through's north stage is clocked from its own
                     leaf driver about 40 ps ahead of the spine's mean at SS;
                     insertion and skew stay within their limits (section 5)
+=================== ==========================================================
+
+Release 2.2 changes the top's layout alone. Its RTL, function, ports, pin
+positions and die are release 2.1's, and so are the partition's RTL,
+netlist, layout and views. What changes for an integrator is listed in the
+following table.
+
+=================== ==========================================================
+Item                Change in release 2.2
+=================== ==========================================================
+Outline and pins    none: the same die, pin names, layers and positions
+Partition           none: release 2.0's views and layout (final DEF MD5
+                    8f292d21...); inside the block each of its input pins is
+                    now driven by a BUFx12f and each output with a net over
+                    15 um loaded by a BUFx4, so its pins see the transition
+                    and load that its own sign-off assumed (section 9)
+Timing model        new Liberty views of the block from release 2.2's
+                    layout; the port budgets are unchanged and met
+Power and supply    208.93 mW for the block in place of 207.48 mW (section
+                    8); the same bump array
+Scan                none: the same 36 chains, ports, lengths and order;
+                    the buffers that layout added change no captured value
+Clock               the spine's leaf drivers are trimmed by threshold
+                    flavour, so its rows' flops stand closer in time; the
+                    mean latency to the port registers is given in section 5
+Crosstalk           the top is routed without the router's crosstalk cures,
+                    as in release 2.1, and now meets its own delay bound;
+                    the glitch estimate still fails (section 10)
 =================== ==========================================================

@@ -387,7 +387,7 @@ ports are release 2.1's. Five changes answer the crosstalk estimate
 (section 10), the partition's pin environment (section 4) and the spread of
 the spine's leaf clocks. Each one's cost in cells of the top's own is
 listed in the following table, from ``make report-top-cells`` on release
-2.2's layout (run R23).
+2.2's layout (run R25).
 
 ======================================== ======== ==================================================
 Change                                   Cells    Reason
@@ -400,18 +400,23 @@ band at the die's middle                          partitions that they feed
 A BUFx12f at every partition input, a    1,145    the partition is signed off with a buffer at each
 BUFx6f driving it, and a BUFx4 at each            pin and 5 fF on each output, and release 2.1's
 output whose net spans over 15 um                 inputs saw up to 177.6 ps against 15.2 ps at SS
-Repair on the crosstalk bound after      928      sizing for setup with the top's coupling counted
-routing, two rounds                               twice and hold cells with it counted as zero
-                                                  (543 hold cells, 385 setup buffers)
+Repair on the crosstalk bound after      985      sizing for setup with the top's coupling counted
+routing, three rounds, both factors               twice at SS and hold cells with it counted as
+read in one session; new hold cells               zero at FF, in one session, so that hold repair
+driving over 20 um moved to 10 um short           keeps the setup bound of the paths it pads (620
+of their loads                                    hold cells, 365 setup buffers); a hold cell
+                                                  halfway along a hop drove its far half weakly
 Hop repeaters BUFx6f in place of BUFx4,  0        hold repair had traded them down to BUFx2, whose
 held against resizing                             weak hold let neighbours throw the quiet wire
 ======================================== ======== ==================================================
 
-The top then places 22,655 cells of its own, against 20,298 in release
-2.1, and the block 8 x 23,797 + 22,655 = 213,031. The plan for the top is
-now 22,700 cells as placed. Of the top's 6,608 cells added by layout, hold
-cells are 1,904 (1,717 on the pass-through), hop repeaters 1,061, the
-partition pin buffers 1,145 and the port buffers 702.
+The top then places 22,712 cells of its own, against 20,298 in release
+2.1, and the block 8 x 23,797 + 22,712 = 213,088. The plan for the top is
+now 22,800 cells as placed. Of the top's 6,665 cells added by layout, hold
+cells are 1,981 (1,802 on the pass-through), hop repeaters 1,061, the
+partition pin buffers 1,145 and the port buffers 702. Release 2.2's first
+release runs (R22 and R23) had two rounds of the bound repair, with the
+factors read one at a time and no hold cell moved, and 22,655 cells.
 
 3. Occasion schedule and throughput
 ===================================
@@ -1015,7 +1020,13 @@ capacitance, and applies one DC margin to every receiver. The design review
 (rows X2 to X6) shows where the bound and the estimate are not yet bounds:
 two neighbours switching against a hop act as a factor of 2.7 at SS, and
 with it as -0.2 at FF, and the wire between a driver and a far coupling is
-not counted in the holding resistance.
+not counted in the holding resistance. Counted at 2.74 on every coupling,
+release 2.2's top misses setup at SS by 48.6 ps on 60 endpoints, 12 of
+the worst 20 on ingress and configuration inputs of the partitions (a
+probe of run
+release 2.2's layout, trial R24C, with the check's script, not part of
+``make checks``). The
+timer takes no factor under 0, so the speed-up at FF was not probed.
 
 10.5 Results
 ------------
@@ -1023,37 +1034,102 @@ not counted in the holding resistance.
 The estimate on the sign-off extractions of releases 2.0, 2.1 and 2.2 is
 given in the following table, in ps for the bounds with the failing
 endpoints in brackets, and as nets over the noise margin for the glitch
-estimate. Shift mode meets both bounds with over 0.9 ns of setup slack and
-the same hold slack as func in each release.
+estimate. R23 is release 2.2's second release run, whose layout was
+replaced (section 10.6); R25 is release 2.2. Shift mode meets both bounds
+with over 0.9 ns of setup slack and the same hold slack as func in each
+release.
+
+======================================== ============ ============= ============ ============
+Figure                                   2.0 (R18)    2.1 (R20)     R23          2.2 (R25)
+======================================== ============ ============= ============ ============
+Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)    +13.6
+Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3         +3.2
+Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)    +13.6
+Hold bound, flat, FF                     +5.5         +1.4          +1.3         +3.2
+Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386    268 / 212
+======================================== ============ ============= ============ ============
+
+The nets over the margin at SS are given by class in the following table.
 
 ======================================== ============ ============= ============
-Figure                                   2.0 (R18)    2.1 (R20)     2.2 (R23)
+Class                                    2.0 (R18)    2.1 (R20)     2.2 (R25)
 ======================================== ============ ============= ============
-Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)
-Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3
-Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)
-Hold bound, flat, FF                     +5.5         +1.4          +1.3
-Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386
+Pass-through hops and ports              239          132           164
+Ingress fan-out to the partitions        17           6             48
+Candidate broadcast                      2            2             9
+Power/eigen return path                  3            20            20
+Report path                              1            12            9
+Scan chains and scan_en                  28           39            17
+Reset                                    0            0             1
+Clock                                    0            0             0
+Not classed                              3            -             -
+Of these, wires over partitions          0            0             0
+Total                                    293          211           268
 ======================================== ============ ============= ============
 
 The router's crosstalk cures in release 2.0 bought the delay bound, at
 5,738 buffers. They did not keep the glitch estimate under its margin,
-because most of their buffers were BUFx2 cells on pass-through nets. In
-release 2.2 the four setup misses are the ingress port paths into
-``u_ingress_router.mode`` and ``ingress_ready``, whose input tree carries a
-hold cell of the bound's own hold repair on its shared part, so the hold
-that the port's minimum delay needs at no coupling is paid by the setup
-branch at twice the coupling. The port's budgets are held fixed, so the
-window is left open.
+because most of their buffers were BUFx2 cells on pass-through nets.
+Release 2.2 meets both delay bounds without the cures, at the top and
+flat, with the 985 cells of the bound repair (section 10.6). The cures are
+therefore not needed for the delay bound, which release 2.2 meets by
+repair on the extracted wires at a sixth of their cells. They are not the
+cure for the glitch estimate either, which failed with them in release
+2.0.
 
-Of release 2.2's 444 nets over the margin at SS, 266 are driven by hold
-cells that the bound's hold repair placed behind the hop repeaters. The
-north stage is clocked about 27 ps ahead of the centre stage, and without
-its coupling the hop reaches the next stage too early at FF. Each such cell
-is a BUFx2 that then drives most of the hop's second half. The hold bound
-was kept in preference, because a hold miss fails at any clock rate, while
-a glitch on a data wire settles before the capture edge unless it comes
-within the register's window, which the estimate does not look at. Placing
-those hold cells at the capturing register, or giving them a stronger
-cell, is the next step. The setup bound and the glitch estimate stay open
-in ``signoff/pending`` with these figures.
+Release 2.2's 268 nets over the margin at SS are driven by about 83 BUFx6f
+hop repeaters (on the second half of a hop), about 70 BUFx2 cells (hold
+cells and repair buffers), about 37 hop registers' SDFHx4 outputs (on the
+first half of a hop) and about 34 synthesized INVx1 and INVx2 cells on the
+ingress fan-out, the rest by other cells, as the estimate's net list of
+run R25 gives them (its ratios are rounded to three decimals, so the
+counts by driver are given to within a few nets). The hop nets among them
+have 60 to 86% of their capacitance coupled (81% at the median), where even the kit's largest scan flop holds the net
+with 1.9 to 2.3 kOhm at SS. The margin is the DC margin of the weakest
+receiver, and every neighbour switches at once and in one direction, so
+the estimate reads the worst case of a bus that switches together. What
+would clear the remaining classes is spacing on the hop wires and a
+stronger driver on each ingress inverter; neither was made in release 2.2
+(section 10.6). The glitch estimate stays open in
+``signoff/pending`` with these figures.
+
+10.6 Fixes and their cells
+--------------------------
+
+The fixes that release 2.2 makes for the bound and the estimate, each
+judged on routed and extracted layouts, are listed in the following table
+with their cells of the top's own (``make report-top-cells`` of run R25).
+The run names are those of the run records.
+
+============================================ ====== ===================================================
+Fix                                          Cells  Effect
+============================================ ====== ===================================================
+Hop repeaters BUFx6f, held against resizing  0      hold repair had traded them down to BUFx2 (R21J,
+                                                    R21K); 1,061 repeaters as before
+Repair on the bound after routing: setup at  365    setup bound from -127.2 ps (release 2.1) to +13.6
+SS with the coupling counted twice                  ps (R25)
+Hold cells of the same repair, coupling      619    hold bound from -14.8 ps (release 2.1) to +3.2 ps
+counted as zero at FF                               (R25)
+Both factors read in one session, SS at x2   0      hold repair no longer pads a shared wire whose
+and FF at x0                                        setup at twice the coupling then misses: R23's
+                                                    -28.7 ps on the ingress mode paths, and its flat
+                                                    setup of -3.6 ps, were such a cell
+New hold cells driving over 20 um moved to   0      415 cells moved (327 and 88 in the first two
+10 um short of their loads                          rounds); glitch at SS from 444 nets (R23) to 268,
+                                                    BUFx2 drivers over the margin from about 290
+                                                    to about 70
+A hold cell at the end of a held hop         1      the hop nets are held through hold repair, so an
+                                                    end that a hop register drives directly is padded
+                                                    at the end
+============================================ ====== ===================================================
+
+Two trials moved the hold cells all the way to their loads. In the second
+(R24B) 22 BUFx2 nets of the pass-through stayed over the margin against
+42, but the cells packed among the centre stage's registers, and the
+sign-off read 66.0 ps of clock slew at TT against its limit of 60. In the
+first (R24A, 60.9 ps) one leaf net of the centre stage had been routed
+again with 17 of its 46 um on M6 and M7 moved down to M2 to M5, 5 um
+longer in all, and read 68 ps at its sinks at SS against 52 ps in R23. 10 um short of the
+loads the worst clock slew was 47.5 ps. A trial with BUFx12f hop
+repeaters (R24D) left router markers at the route stage and was stopped
+before any extraction.

@@ -58,6 +58,17 @@ R19H   both, flat       own checks   +10.8      0        +2.5      -         -  
 R20    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
 R20    dunefield_prach  sign-off     +3.8       0        +7.4      0         0     3,517
 R20    both, flat       own checks   +3.7       0        +6.2      -         -     30,255 (5)
+R21O   dunefield_prach  sign-off (9) +5.9       0        +5.6      0         -     -
+R23    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R23    dunefield_prach  sign-off     +5.9       0        +5.6      0         0     3,910
+R23    both, flat       own checks   -3.6       -10.5    +5.6      -         -     30,647 (5)
+R24A   dunefield_prach  sign-off (9) +45.7      0        +4.4      0         -     -
+R24B   dunefield_prach  sign-off (9) +45.8      0        +4.4      0         -     -
+R24C   dunefield_prach  sign-off (9) +42.1      0        +5.5      0         -     -
+R24    dunefield_prach  sign-off     +42.1      0        +5.5      0         0     3,912
+R25    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R25    dunefield_prach  sign-off     +42.1      0        +5.5      0         0     3,912
+R25    both, flat       own checks   +20.0      0        +5.5      -         -     30,650 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -66,7 +77,8 @@ windows. (5) all cells of the block, eight partitions and the spine.
 (6) on the noise-floor ECO's layout of the top. (7) release 2.0's RTL in a
 scratch checkout, with the delay cells and the scan inputs' shift timing,
 the third of three trial layouts. (8) timing and electrical groups only;
-R19B to R19G are in their record.
+R19B to R19G are in their record. (9) timing, electrical and clocks groups
+only; R21A to R21N and R24D are in their records.
 The DRC column counts markers in rules that stock blocks do not break, on
 the windows that the deck ran.
 
@@ -115,6 +127,18 @@ the windows that the deck ran.
   layouts judged by class beside R18, and the whole sign-off run of the
   last one.
 - ``r20_release.rst``: the release 2.1 run at one commit, with the whole and
+  release runs of both configurations, the own checks and the hand-off.
+- ``r21_crosstalk.rst``: the top's crosstalk estimate on releases 2.0 and
+  2.1, and the trial layouts of release 2.2 judged on it.
+- ``r22_release_trial.rst``: a first release 2.2 run at one commit, whose
+  top failed the port registers' clock window.
+- ``r23_release_trial.rst``: a second release 2.2 run, whose top failed
+  only its stale record, with the flat and bound setup misses of its own
+  checks and their cause.
+- ``r24_release_trial.rst``: the trials of the fixed bound repair and a
+  third release 2.2 run, which passed every sign-off run and failed the
+  cell check on a new cell name.
+- ``r25_release.rst``: the release 2.2 run at one commit, with the whole and
   release runs of both configurations, the own checks and the hand-off.
 
 3. RTL freeze
