@@ -213,8 +213,8 @@ model (`check-picker`), the partition's flow through global placement with
 its floorplan check, its equivalence proof and early sign-off, the top's
 early sign-off on its synthesized netlist, and the check that the top's
 bump feed points match the bump array. The two levels' sign-off runs and the
-layout chain go side by side; a clean clone of commit c8aa15a with an empty
-HOME passed it in 794 s on an otherwise idle machine. `make signoff` builds every
+layout chain go side by side; a clean clone of commit 6b62d7d with an empty
+HOME passed it in 706 s on an otherwise idle machine. `make signoff` builds every
 level from a clean checkout to GDS, runs the sign-off command on the
 partition and the top, and runs the project's own checks on both levels'
 sign-off layouts (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
