@@ -267,12 +267,29 @@ A filled slot of a configured occasion is a detection when::
 with F the noise floor exponent of the occasion's configuration. F = 0 floors
 the noise term at one LSB, which is the rule of release 1.0.
 
-For a detection at bin b with zone width N, the zone is 0 and the timing
-advance b when N = 0. Otherwise zone z starts at bin
-``start_z = floor((512 z N + 139) / 278)``, the nearest bin to
-``256 z N / 139``, and the detection's zone is the largest z with
-``start_z <= b``, and its timing advance ``b - start_z``, in profile bins. The
-preamble index is the zone.
+The preamble index and timing advance of a detection at bin b follow from
+the zone width N, taken as the cyclic shift N_CS of the unrestricted set
+(3GPP TS 38.211, section 6.3.3.1). Preamble v, for v from 0 to V - 1 with
+``V = floor(139 / N)``, is the root sequence advanced cyclically by v N
+samples. After the root reference and the inverse FFT, preamble v received
+with a delay of d samples therefore peaks near bin
+``256 ((d - v N) mod 139) / 139``. Preamble 0 starts at bin 0, and preamble v
+of 1 or more starts at bin::
+
+    start_v = floor((512 (139 - v N) + 139) / 278)
+
+which is the nearest bin to ``256 (139 - v N) / 139``. The starts fall as v
+rises. A detection belongs to the preamble whose start is the highest at or
+below b, and its timing advance is b less that start, in profile bins. For
+example, with N = 13 preamble 1 starts at bin 232 and preamble 9 at bin 41, so
+a detection at bin 234 is preamble 1 with timing advance 2.
+
+Every bin below the start of preamble V - 1 belongs to preamble 0, so a
+detection there is reported as preamble 0 with timing advance b. This includes
+a preamble 0 received with a delay of N samples or more, as long as its peak
+stays below that start. When N is 0 there is one preamble, and every
+detection is preamble 0 with timing advance b. The same holds for N of 70 or
+more, where V is 1.
 
 6. Report words
 ===============

@@ -267,17 +267,23 @@ def largest_eigenvalue(r_re, r_im):
 # ============================================================================
 
 
-def zone_start(zone, zone_width):
-    return (512 * zone * zone_width + BINS) // (2 * BINS)
+# Preamble v of zone width N is the root sequence advanced by v N samples,
+# so its profile starts near bin 256 (139 - v N) / 139 and the starts fall as
+# v rises. Preamble 0 starts at bin 0.
+def preamble_count(zone_width):
+    return BINS // zone_width if zone_width else 1
 
 
-def zone_and_advance(n, zone_width):
-    if zone_width == 0:
-        return 0, n
-    zone = 0
-    while zone_start(zone + 1, zone_width) <= n:
-        zone += 1
-    return zone, n - zone_start(zone, zone_width)
+def preamble_start(preamble, zone_width):
+    if preamble == 0:
+        return 0
+    return (512 * (BINS - preamble * zone_width) + BINS) // (2 * BINS)
+
+
+def preamble_and_advance(n, zone_width):
+    starts = [(preamble_start(v, zone_width), v) for v in range(preamble_count(zone_width))]
+    start, preamble = max(entry for entry in starts if entry[0] <= n)
+    return preamble, n - start
 
 
 def short_float(x, mantissa_bits):
@@ -297,8 +303,8 @@ def is_detection(eigenvalue, factor, noise, floor=0):
     return eigenvalue * 256 > factor * max(noise, 1 << floor)
 
 
-def detection_word(zone, advance, eigenvalue):
-    return (1 << 30) | (zone << 22) | (advance << 14) | short_float(eigenvalue, METRIC_MANTISSA)
+def detection_word(preamble, advance, eigenvalue):
+    return (1 << 30) | (preamble << 22) | (advance << 14) | short_float(eigenvalue, METRIC_MANTISSA)
 
 
 def trailer_word(unconfigured, tag, count, dropped, noise):
@@ -309,7 +315,7 @@ def trailer_word(unconfigured, tag, count, dropped, noise):
 def decode_report(word):
     kind = word >> 30
     if kind == 1:
-        return {"kind": "detection", "zone": (word >> 22) & 0xFF,
+        return {"kind": "detection", "preamble": (word >> 22) & 0xFF,
                 "advance": (word >> 14) & 0xFF, "metric": word & 0x3FFF}
     return {"kind": "trailer", "unconfigured": (word >> 29) & 1, "tag": (word >> 21) & 0xFF,
             "count": (word >> 17) & 0xF, "dropped": (word >> 12) & 0x1F, "noise": word & 0xFFF}
@@ -501,8 +507,8 @@ class Block:
             _, zone_width, factor, tag, floor = self.setting
             for n, used, value in zip(bins, filled, eigen):
                 if used and is_detection(value, factor, noise, floor):
-                    zone, advance = zone_and_advance(n, zone_width)
-                    reports.append(detection_word(zone, advance, value))
+                    preamble, advance = preamble_and_advance(n, zone_width)
+                    reports.append(detection_word(preamble, advance, value))
         else:
             tag = 0
 
@@ -532,10 +538,11 @@ def run_block(words, reset_after=None):
 # ============================================================================
 # Preamble synthesis
 # ============================================================================
-# Zone z of zone width N with delay d samples is the root sequence cyclically
-# delayed by z N + d samples. Its spectrum is X_u[k] e^{-j 2 pi k (z N + d) / 139},
-# so after the root reference and inverse FFT it peaks near profile bin
-# 256 (z N + d) / 139. The spectrum is scaled to unit magnitude per bin.
+# A sequence cyclically delayed by lag samples has the spectrum
+# X_u[k] e^{-j 2 pi k lag / 139}, so after the root reference and inverse FFT
+# it peaks near profile bin 256 lag / 139. Preamble v of zone width N seen
+# with a delay of d samples is x_u((n + v N - d) mod 139), which is the lag
+# (d - v N) mod 139. Spectra are scaled to unit magnitude per bin.
 
 
 def root_sequence(root):
@@ -548,30 +555,43 @@ def root_spectrum(root):
             for k in range(BINS)]
 
 
+def preamble_lag(zone_width, preamble, delay):
+    return (delay - preamble * zone_width) % BINS
+
+
 _spectra = {}
 
 
-def preamble_spectrum(root, zone_width, zone, delay):
+def delayed_spectrum(root, lag):
     if root not in _spectra:
         _spectra[root] = [x / math.sqrt(BINS) for x in root_spectrum(root)]
-    shift = zone * zone_width + delay
-    return [x * cmath.exp(-2j * math.pi * k * shift / BINS) for k, x in enumerate(_spectra[root])]
+    return [x * cmath.exp(-2j * math.pi * k * lag / BINS) for k, x in enumerate(_spectra[root])]
+
+
+def preamble_spectrum(root, zone_width, preamble, delay):
+    return delayed_spectrum(root, preamble_lag(zone_width, preamble, delay))
 
 
 def quantize(x):
     return (sat16(math.floor(x.real + 0.5)), sat16(math.floor(x.imag + 0.5)))
 
 
-def antenna_spectra(rng, root, antennas, preambles, noise):
-    # Preambles are (amplitude, zone width, zone, delay), the amplitude in LSB
-    # per bin. Every antenna sees every preamble with its own gain and phase.
-    shapes = [preamble_spectrum(root, width, zone, delay) for _, width, zone, delay in preambles]
+# Signals are (amplitude, lag), the amplitude in LSB per bin. Every antenna
+# sees every signal with its own gain and phase.
+def delayed_antenna_spectra(rng, root, antennas, signals, noise):
+    shapes = [delayed_spectrum(root, lag) for _, lag in signals]
     spectra = {}
     for antenna in antennas:
         y = [0j] * BINS
-        for (amplitude, *_), shape in zip(preambles, shapes):
+        for (amplitude, _), shape in zip(signals, shapes):
             channel = amplitude * rng.uniform(0.7, 1.3) * cmath.exp(2j * math.pi * rng.random())
             y = [a + channel * b for a, b in zip(y, shape)]
         y = [a + complex(rng.gauss(0, noise), rng.gauss(0, noise)) if noise else a for a in y]
         spectra[antenna] = [quantize(a) for a in y]
     return spectra
+
+
+# Preambles are (amplitude, zone width, preamble, delay)
+def antenna_spectra(rng, root, antennas, preambles, noise):
+    signals = [(amplitude, preamble_lag(width, preamble, delay)) for amplitude, width, preamble, delay in preambles]
+    return delayed_antenna_spectra(rng, root, antennas, signals, noise)
