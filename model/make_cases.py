@@ -45,8 +45,8 @@ def samples(rng, root, antennas, preambles, noise=NOISE, order="antenna", bins=r
 
 
 # antenna phases alternate 0 and 180 degrees, so an all-ones start vector sees nothing
-def coherent_samples(root, antennas, amplitude, shift):
-    shape = model.preamble_spectrum(root, 1, 0, shift)
+def coherent_samples(root, antennas, amplitude, lag):
+    shape = model.delayed_spectrum(root, lag)
     return [model.sample_word(a, k, *model.quantize((-1) ** a * amplitude * shape[k]))
             for a in antennas for k in range(model.BINS)]
 
@@ -70,31 +70,132 @@ END = model.end_word()
 # ============================================================================
 
 
+# Eight peaks an occasion and factor 0, so that every slot is a detection.
+# The first two occasions hold their peaks at the top of the profile, where
+# a search for the preamble from bin 0 takes longest.
+WORKLOAD_SCENES = [
+    # root  width  tag    peak bins
+    (22,    55,    0x11,  range(199, 256, 8)),
+    (97,    13,    0x12,  range(199, 256, 8)),
+    (61,    55,    0x13,  range(12, 256, 32)),
+]
+
+
 def case_workload():
     rng = random.Random(101)
     everyone = range(model.ANTENNAS)
-    words = [END, model.config_word(22, ZONE_WIDTH, FACTOR, 0x11)]
-    words += samples(rng, 22, everyone, [(400, ZONE_WIDTH, 3, 2.4)])
-    words += [END]
-    words += samples(rng, 22, everyone, [(500, ZONE_WIDTH, 1, 0.0), (250, ZONE_WIDTH, 8, 6.7)], order="bin")
-    words += [END, model.config_word(97, 17, FACTOR, 0x12)]
-    words += samples(rng, 97, everyone,
-                     [(600, 17, 0, 3.0), (300, 17, 3, 9.2), (200, 17, 6, 1.5)], order="shuffle")
-    words += [END]
-    words += samples(rng, 97, everyone, [(350, 17, 2, 12.0), (350, 17, 5, 4.0)])
-    words += [END]
-    return "four full occasions of 64 antennas", words
+    words = [END]
+    for root, zone_width, tag, peaks in WORKLOAD_SCENES:
+        signals = [(1500, n * model.BINS / model.PROFILE_BINS) for n in peaks]
+        spectra = model.delayed_antenna_spectra(rng, root, everyone, signals, 30)
+        words += [model.config_word(root, zone_width, 0, tag)]
+        words += [model.sample_word(a, k, *spectra[a][k]) for a in everyone for k in range(model.BINS)]
+        words += [END]
+
+    block = model.Block()
+    reports = [model.decode_report(report) for word in words for report in block.accept(word)]
+    counts = [report["count"] for report in reports if report["kind"] == "trailer"]
+    bins = [sorted(log["bins"]) for log in block.log]
+    if counts != [model.SLOTS] * len(WORKLOAD_SCENES) or bins != [list(scene[3]) for scene in WORKLOAD_SCENES]:
+        raise RuntimeError(f"workload: candidates {bins} and detections {counts} are not the eight peaks")
+    return "three occasions of 64 antennas, eight detections each", words
+
+
+# ============================================================================
+# Preamble index and timing advance
+# ============================================================================
+# Preamble v of zone width N is x_u((n + v N) mod 139) (TS 38.211, section
+# 6.3.3.1), so a delay of d samples puts it at lag (d - v N) mod 139, and
+# preamble v of 1 or more starts at lag 139 - v N. Each preamble lists the
+# figures that follow: its lag, the nearest profile bin to 256 lag / 139, the
+# bin nearest its start, and the preamble index and timing advance that the
+# report must carry. The delays keep every peak at least 0.2 bin from a half
+# bin, so the peak's bin is not in doubt.
+ROOT_OCCASIONS = [
+    # root  width  factor  tag   antennas  noise
+    ((22,   13,    1024,   0x21, 16,       100), [
+        # amplitude  v   delay   lag  bin  start  preamble  advance
+        (600,        4,  6.0,    93,  171, 160,   4,        11),
+        (500,        0,  18.0,   18,  33,  0,     0,        33),
+        (400,        9,  3.0,    25,  46,  41,    9,        5),
+    ]),
+    ((87,   7,     1024,   0x22, 16,       100), [
+        (600,        7,  3.0,    93,  171, 166,   7,        5),
+        (500,        15, 4.0,    38,  70,  63,    15,       7),
+        (400,        1,  6.0,    138, 254, 243,   1,        11),
+    ]),
+    ((138,  20,    1024,   0x23, 16,       100), [
+        (600,        1,  9.0,    128, 236, 219,   1,        17),
+        (500,        5,  4.0,    43,  79,  72,    5,        7),
+    ]),
+    ((101,  13,    64,     0x30, 64,       30), [
+        (3000,       1,  1.0,    127, 234, 232,   1,        2),
+    ]),
+    ((13,   15,    1024,   0x24, 16,       100), [
+        (600,        8,  1.0,    20,  37,  35,    8,        2),
+        (500,        3,  6.0,    100, 184, 173,   3,        11),
+        (400,        0,  11.0,   11,  20,  0,     0,        20),
+    ]),
+    ((61,   70,    1024,   0x25, 16,       100), [
+        (600,        0,  30.0,   30,  55,  0,     0,        55),
+        (500,        0,  112.0,  112, 206, 0,     0,        206),
+    ]),
+]
+
+
+def standard_figures(zone_width, preamble, delay):
+    lag = (delay - preamble * zone_width) % model.BINS
+    exact = model.PROFILE_BINS * lag / model.BINS
+    start = round(model.PROFILE_BINS * (model.BINS - preamble * zone_width) / model.BINS) if preamble else 0
+    return lag, exact, round(exact), start
+
+
+def check_root_figures(zone_width, preambles):
+    for _, preamble, delay, lag, peak, start, index, advance in preambles:
+        figures = standard_figures(zone_width, preamble, delay)
+        if abs(figures[1] % 1 - 0.5) < 0.2:
+            raise RuntimeError(f"preamble {preamble} at delay {delay} peaks {figures[1]:.3f}, too near a half bin")
+        if (figures[0], figures[2], figures[3]) != (lag, peak, start) or (index, advance) != (preamble, peak - start):
+            raise RuntimeError(f"preamble {preamble} of zone width {zone_width} at delay {delay}: typed figures "
+                               f"{(lag, peak, start, index, advance)} disagree with {figures}")
+
+
+def root_expected(preambles):
+    return sorted((index, advance) for *_, index, advance in preambles)
 
 
 def case_roots():
     rng = random.Random(102)
-    antennas = spread_antennas(2)
     words = [END]
-    for root, zone, delay, tag in ((22, 4, 5.0, 0x21), (87, 7, 2.0, 0x22), (138, 1, 9.0, 0x23)):
-        words += [model.config_word(root, ZONE_WIDTH, FACTOR, tag)]
-        words += samples(rng, root, antennas, [(600, ZONE_WIDTH, zone, delay)], order="shuffle")
+    for (root, zone_width, factor, tag, antennas, noise), preambles in ROOT_OCCASIONS:
+        check_root_figures(zone_width, preambles)
+        antennas = range(model.ANTENNAS) if antennas == model.ANTENNAS else spread_antennas(antennas // 8)
+        placed = [(amplitude, zone_width, preamble, delay) for amplitude, preamble, delay, *_ in preambles]
+        words += [model.config_word(root, zone_width, factor, tag)]
+        words += samples(rng, root, antennas, placed, noise=noise, order="shuffle")
         words += [END]
-    return "delayed preambles on roots 22, 87 and 138", words
+
+    reports = [model.decode_report(word) for word in model.run_block(words)]
+    found = occasion_detections(reports)
+    for (setting, preambles), detected in zip(ROOT_OCCASIONS, found):
+        if detected != root_expected(preambles):
+            raise RuntimeError(f"roots: occasion of root {setting[0]} reports {detected}, "
+                               f"the standard gives {root_expected(preambles)}")
+    if len(found) != len(ROOT_OCCASIONS):
+        raise RuntimeError(f"roots: {len(found)} trailers for {len(ROOT_OCCASIONS)} occasions")
+    return "delayed preambles of several shifts and zone widths on roots 22, 87, 138, 101, 13 and 61", words
+
+
+def occasion_detections(reports):
+    found = []
+    current = []
+    for report in reports:
+        if report["kind"] == "detection":
+            current.append((report["preamble"], report["advance"]))
+        else:
+            found.append(sorted(current))
+            current = []
+    return found
 
 
 def case_multi():
@@ -424,11 +525,11 @@ def partition_occasion(root, entries, bins=None):
 def part_basic():
     rng = random.Random(201)
     antennas = [0, 3, 7]
-    spectra = model.antenna_spectra(rng, 22, antennas, [(900, 1, 0, 0.0), (600, 1, 0, 100.0)], NOISE)
+    spectra = model.delayed_antenna_spectra(rng, 22, antennas, [(900, 0.0), (600, 100.0)], NOISE)
     events = partition_occasion(22, spectrum_entries(spectra))
 
     antennas = [1, 2, 5]
-    spectra = model.antenna_spectra(rng, 1, antennas, [(800, ZONE_WIDTH, 5, 2.0)], NOISE)
+    spectra = model.delayed_antenna_spectra(rng, 1, antennas, [(800, 67.0)], NOISE)
     pairs = [(a, k) for a in antennas for k in range(model.BINS) if (a, k) != (2, 17)]
     entries = spectrum_entries(spectra, ordered(rng, pairs, "shuffle"))
     entries.insert(200, (5, 64, -20000, 15000))
@@ -437,7 +538,7 @@ def part_basic():
 
 
 def part_full():
-    shape = model.preamble_spectrum(22, ZONE_WIDTH, 2, 5.0)
+    shape = model.delayed_spectrum(22, 31.0)
     spectra = {a: [model.quantize((-1) ** a * FULL_SCALE * x) for x in shape] for a in range(8)}
     return "eight antennas at full scale, phases alternating 0 and 180 degrees", partition_occasion(22, spectrum_entries(spectra))
 
@@ -448,7 +549,7 @@ def part_silent():
 
 def part_overlap():
     rng = random.Random(202)
-    spectra = model.antenna_spectra(rng, 22, range(8), [(700, ZONE_WIDTH, 4, 3.0)], NOISE)
+    spectra = model.delayed_antenna_spectra(rng, 22, range(8), [(700, 55.0)], NOISE)
     events = partition_occasion(22, spectrum_entries(spectra))
 
     events += partition_occasion(97, [])
@@ -459,10 +560,10 @@ def part_overlap():
 
 
 # each odd antenna is its even partner turned by 90 degrees
-def quadrature_spectra(rng, root, preambles, noise):
+def quadrature_spectra(rng, root, signals, noise):
     signal = {a: [0j] * model.BINS for a in range(8)}
-    for amplitude, delay in preambles:
-        shape = model.preamble_spectrum(root, 1, 0, delay)
+    for amplitude, lag in signals:
+        shape = model.delayed_spectrum(root, lag)
         for pair in range(4):
             gain = amplitude * rng.uniform(0.7, 1.3) * cmath.exp(2j * math.pi * rng.random())
             for a, channel in ((2 * pair, gain), (2 * pair + 1, 1j * gain)):
@@ -482,7 +583,7 @@ def part_quadrature():
     # after its eight products, so the eigenvalue moves with every bit that
     # the normalization keeps. The products in the windows across the two
     # peaks are 28 to 31 bits long.
-    spectra = model.antenna_spectra(random.Random(331), 22, range(8), [(400, 1, 0, 20.0), (400, 1, 0, 21.5)], 20)
+    spectra = model.delayed_antenna_spectra(random.Random(331), 22, range(8), [(400, 20.0), (400, 21.5)], 20)
     events += partition_occasion(22, spectrum_entries(spectra), list(range(35, 43)))
     return "antenna pairs in quadrature, eight magnitudes an occasion, then two close preambles " \
            "with candidates on eight consecutive bins", events
@@ -490,11 +591,11 @@ def part_quadrature():
 
 def part_reset():
     rng = random.Random(204)
-    spectra = model.antenna_spectra(rng, 22, range(8), [(800, ZONE_WIDTH, 2, 5.0)], NOISE)
+    spectra = model.delayed_antenna_spectra(rng, 22, range(8), [(800, 31.0)], NOISE)
     events = partition_occasion(22, spectrum_entries(spectra))
 
     antennas = [1, 4, 6]
-    spectra = model.antenna_spectra(rng, 70, antennas, [(600, ZONE_WIDTH, 6, 1.0)], NOISE)
+    spectra = model.delayed_antenna_spectra(rng, 70, antennas, [(600, 79.0)], NOISE)
     events += partition_occasion(70, spectrum_entries(spectra))
     return "occasion cut by a reset, then a smaller one on another root", events
 

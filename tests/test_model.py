@@ -177,18 +177,73 @@ def test_short_float_fields():
 
 
 def test_zone_mapping_width_13():
-    assert model.zone_start(9, 13) == 215
-    assert model.zone_and_advance(215, 13) == (9, 0)
-    assert model.zone_and_advance(214, 13) == (8, 22)
-    assert model.zone_and_advance(200, 0) == (0, 200)
+    assert model.preamble_count(13) == 10
+    assert [model.preamble_start(v, 13) for v in range(10)] == [0, 232, 208, 184, 160, 136, 112, 88, 64, 41]
+    assert model.preamble_and_advance(234, 13) == (1, 2)
+    assert model.preamble_and_advance(255, 13) == (1, 23)
+    assert model.preamble_and_advance(231, 13) == (2, 23)
+    assert model.preamble_and_advance(41, 13) == (9, 0)
+    assert model.preamble_and_advance(40, 13) == (0, 40)
+    assert model.preamble_and_advance(0, 13) == (0, 0)
 
     rng = random.Random(21)
     words = [END, model.config_word(22, 13, 1024, 1)]
-    words += make_cases.samples(rng, 22, SIXTEEN, [(600, 13, 9, 0.0)], noise=10) + [END]
+    words += make_cases.samples(rng, 22, SIXTEEN, [(600, 13, 2, 0.0)], noise=10) + [END]
     block, reports = run(words)
-    assert block.log[0]["bins"][0] == 215
+    assert block.log[0]["bins"][0] == 208
     found = detections(reports)
-    assert [(d["zone"], d["advance"]) for d in found] == [(9, 0)]
+    assert [(d["preamble"], d["advance"]) for d in found] == [(2, 0)]
+
+
+def test_one_preamble_widths():
+    for n in (0, 37, 128, 129, 255):
+        assert model.preamble_and_advance(n, 0) == (0, n)
+        assert model.preamble_and_advance(n, 70) == (0, n)
+        assert model.preamble_and_advance(n, 138) == (0, n)
+    assert model.preamble_count(69) == 2
+    assert model.preamble_and_advance(128, 69) == (0, 128)
+    assert model.preamble_and_advance(129, 69) == (1, 0)
+
+
+@pytest.mark.parametrize("root, zone_width, preamble, delay", [(101, 13, 1, 1), (13, 15, 8, 1), (22, 20, 5, 4)])
+def test_preamble_synthesis_follows_standard(root, zone_width, preamble, delay):
+    n = np.arange(model.BINS)
+    sequence = np.exp(-1j * np.pi * root * n * (n + 1) / model.BINS)
+    shifted = sequence[(n + preamble * zone_width - delay) % model.BINS]
+    spectrum = np.exp(-2j * np.pi * np.outer(n, n) / model.BINS) @ shifted / np.sqrt(model.BINS)
+    synthesized = np.array(model.preamble_spectrum(root, zone_width, preamble, float(delay)))
+    assert np.max(np.abs(synthesized - spectrum)) < 1e-9
+
+
+# The standard alone gives each preamble of the roots case its lag, the
+# nearest bin to its peak and to its start, so the model's report is judged
+# against figures that do not pass through its own start function
+def test_roots_case_matches_standard():
+    _, words = make_cases.case_roots()
+    block, reports = run(words)
+    assert len(block.log) == len(make_cases.ROOT_OCCASIONS)
+
+    detected = []
+    current = []
+    for report in reports:
+        if report["kind"] == "detection":
+            current.append((report["preamble"], report["advance"]))
+        else:
+            detected.append(sorted(current))
+            current = []
+
+    for log, found, ((root, width, *_), preambles) in zip(block.log, detected, make_cases.ROOT_OCCASIONS):
+        expected = []
+        for _, preamble, delay, lag, peak, start, index, advance in preambles:
+            assert lag == (delay - preamble * width) % 139
+            exact = 256 * lag / 139
+            assert abs(exact % 1 - 0.5) >= 0.2
+            assert peak == round(exact)
+            assert start == (round(256 * (139 - preamble * width) / 139) if preamble else 0)
+            assert (index, advance) == (preamble, peak - start)
+            assert peak in [n for n, used in zip(log["bins"], log["filled"]) if used]
+            expected.append((index, advance))
+        assert found == sorted(expected), f"root {root}, zone width {width}"
 
 
 # ============================================================================
@@ -196,17 +251,17 @@ def test_zone_mapping_width_13():
 # ============================================================================
 
 
-@pytest.mark.parametrize("root, zone, delay", [(1, 2, 3.0), (22, 4, 5.0), (87, 7, 2.0), (138, 1, 9.0)])
-def test_delayed_preamble_found_at_its_bin(root, zone, delay):
+@pytest.mark.parametrize("root, preamble, delay", [(1, 2, 3.0), (22, 4, 5.0), (87, 7, 2.0), (138, 1, 9.0)])
+def test_delayed_preamble_found_at_its_bin(root, preamble, delay):
     rng = random.Random(root)
     words = [END, model.config_word(root, 13, 1024, 1)]
-    words += make_cases.samples(rng, root, SIXTEEN, [(600, 13, zone, delay)]) + [END]
+    words += make_cases.samples(rng, root, SIXTEEN, [(600, 13, preamble, delay)]) + [END]
     block, reports = run(words)
     found = detections(reports)
     assert len(found) == 1
-    assert found[0]["zone"] == zone
+    assert found[0]["preamble"] == preamble
     assert abs(found[0]["advance"] - 256 * delay / 139) <= 1
-    expected_bin = 256 * (13 * zone + delay) / 139
+    expected_bin = 256 * ((delay - 13 * preamble) % 139) / 139
     assert abs(block.log[0]["bins"][0] - expected_bin) <= 1
 
 
@@ -219,10 +274,10 @@ def test_unequal_preambles_one_detection_each(count):
     words = [END, model.config_word(33, 13, 1024, 1)]
     words += make_cases.samples(rng, 33, SIXTEEN, preambles) + [END]
     _, reports = run(words)
-    found = sorted((d["zone"], d["advance"]) for d in detections(reports))
+    found = sorted((d["preamble"], d["advance"]) for d in detections(reports))
     assert len(found) == count
-    for (zone, advance), (place_zone, delay) in zip(found, places):
-        assert zone == place_zone
+    for (preamble, advance), (placed, delay) in zip(found, places):
+        assert preamble == placed
         assert abs(advance - 256 * delay / 139) <= 1
 
 
@@ -231,11 +286,11 @@ def test_weak_preamble_beside_strong():
     words = [END, model.config_word(22, 13, 256, 1)]
     words += make_cases.samples(rng, 22, SIXTEEN, [(2000, 13, 1, 3.0), (200, 13, 6, 4.0)]) + [END]
     block, reports = run(words)
-    assert sorted(d["zone"] for d in detections(reports)) == [1, 6]
+    assert sorted(d["preamble"] for d in detections(reports)) == [1, 6]
 
     # with the candidates' bins left in, the noise estimate would hide the weak one
     log = block.log[0]
-    assert abs(log["bins"][1] - 256 * (13 * 6 + 4.0) / 139) <= 1
+    assert abs(log["bins"][1] - 256 * (139 - 13 * 6 + 4.0) / 139) <= 1
     assert log["eigen"][1] * 256 <= 256 * (sum(log["power"]) // 256)
 
 
@@ -408,7 +463,7 @@ def test_configuration_applies_to_next_opening():
     words += second + [END]
     _, reports = run(words)
     assert [t["tag"] for t in trailers(reports)] == [0x0A, 0x0B]
-    assert [(d["zone"], d["advance"]) for d in detections(reports)] == [(3, 0), (5, 0)]
+    assert [(d["preamble"], d["advance"]) for d in detections(reports)] == [(3, 0), (5, 0)]
 
 
 def test_unconfigured_occasions():
@@ -424,7 +479,7 @@ def test_unconfigured_occasions():
         assert trailer["count"] == 0
     assert reports[0]["dropped"] == 1
     assert reports[3]["unconfigured"] == 0
-    assert block.log[0]["bins"][0] == block.log[2]["bins"][0] == model.zone_start(4, 13)
+    assert block.log[0]["bins"][0] == block.log[2]["bins"][0] == model.preamble_start(4, 13)
 
 
 def test_dropped_count():
@@ -497,6 +552,17 @@ def test_partition_entry_matches_block():
 # ============================================================================
 # Generated vectors
 # ============================================================================
+
+
+def test_workload_case_fills_every_slot():
+    _, words = make_cases.case_workload()
+    configs = [model.decode_ingress(word) for word in words if word >> 62 == model.KIND_CONFIG]
+    assert len(configs) >= 3
+    assert all(config[2] != 0 and config[3] == 0 for config in configs)
+    assert sum(word >> 62 == model.KIND_SAMPLE for word in words) == len(configs) * 64 * 139
+    block, reports = run(words)
+    assert [t["count"] for t in trailers(reports)] == [8] * len(configs)
+    assert min(block.log[0]["bins"]) >= 199 and min(block.log[1]["bins"]) >= 199
 
 
 def test_cases_are_current():
