@@ -1,5 +1,5 @@
 // ============================================================================
-// detector.sv: threshold, zone, timing advance and report words
+// detector.sv: threshold, preamble, timing advance and report words
 // ============================================================================
 
 module detector (
@@ -27,7 +27,6 @@ module detector (
         MULTIPLY,
         COLLECT,
         SLOT,
-        DETECT,
         TRAILER
     } state_t;
 
@@ -185,47 +184,73 @@ module detector (
     end
 
     // ------------------------------------------------------------------------
-    // Zone search
+    // Preamble search
     // ------------------------------------------------------------------------
 
-    // Bins are swept from 0 up to the detection's bin. Zone z + 1 starts at
-    // bin x when 512 (z + 1) N + 139 < 278 (x + 1), and for N of 1 or more
-    // at most one zone starts at a bin.
-    logic [2:0]  slot;
-    logic        hit;
-    logic        zone_done;
-    logic [7:0]  sweep_bin;
-    logic [7:0]  zone;
-    logic [7:0]  zone_start;
-    logic [17:0] sweep_limit;
-    logic [17:0] zone_bound;
-    logic [7:0]  target_bin;
-    logic [16:0] zone_step;
+    // Each slot's preamble is found during the eigen phase, which outlasts
+    // eight searches many times over. The sweep runs down from bin 255.
+    // Preamble v of zone width N starts at bin x when
+    // 278 x <= 512 (139 - v N) + 139, so the first start at or below the
+    // slot's bin ends the search. Preamble v exists while 139 - v N >= N,
+    // and a bin below every start belongs to preamble 0.
+    logic            searching;
+    logic [2:0]      search_slot;
+    logic [7:0]      search_bin;
+    logic [7:0]      sweep_bin;
+    logic [16:0]     sweep_limit;
+    logic [7:0]      preamble;
+    logic [16:0]     preamble_bound;
+    logic            preamble_open;
+    logic            preamble_start;
+    logic            found;
+    logic [7:0][7:0] slot_preamble;
+    logic [7:0][7:0] slot_advance;
 
-    assign hit       = configured && slot_filled[slot] && above[0];
-    assign zone_step = {zone_width, 9'd0};
+    assign search_bin     = slot_bin[search_slot];
+    assign preamble_open  = zone_width != 8'd0 && preamble_bound >= {zone_width, 9'd139};
+    assign preamble_start = preamble_open && preamble_bound >= sweep_limit;
+    assign found          = !preamble_open || (preamble_start && sweep_bin <= search_bin);
 
     always_ff @(posedge clk) begin
-        if (state == SLOT && hit) begin
-            zone_done   <= zone_width == 8'd0;
-            target_bin  <= slot_bin[slot];
-            sweep_bin   <= '0;
-            zone        <= '0;
-            zone_start  <= '0;
-            sweep_limit <= 18'd278;
-            zone_bound  <= {1'b0, zone_step} + 18'd139;
-        end else if (state == DETECT && !zone_done) begin
-            if (sweep_limit > zone_bound) begin
-                zone       <= zone + 8'd1;
-                zone_start <= sweep_bin;
-                zone_bound <= zone_bound + {1'b0, zone_step};
+        if (!rst_n) begin
+            searching <= 1'b0;
+        end else if (start_occasion) begin
+            searching <= 1'b1;
+        end else if (searching && found && search_slot == 3'd7) begin
+            searching <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_occasion || (searching && found)) begin
+            sweep_bin      <= 8'd255;
+            sweep_limit    <= 17'd70890;
+            preamble       <= 8'd1;
+            preamble_bound <= 17'd71307 - {zone_width, 9'd0};
+        end else if (searching) begin
+            sweep_bin   <= sweep_bin - 8'd1;
+            sweep_limit <= sweep_limit - 17'd278;
+            if (preamble_start) begin
+                preamble       <= preamble + 8'd1;
+                preamble_bound <= preamble_bound - {zone_width, 9'd0};
             end
-            if (sweep_bin == target_bin) begin
-                zone_done <= 1'b1;
-            end else begin
-                sweep_bin   <= sweep_bin + 8'd1;
-                sweep_limit <= sweep_limit + 18'd278;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_occasion) begin
+            search_slot <= '0;
+        end else if (searching && found) begin
+            search_slot <= search_slot + 3'd1;
+        end
+    end
+
+    // Results enter at slot 7 and reach slot 0 after the eighth search, then
+    // shift with the eigenvalue buffer.
+    always_ff @(posedge clk) begin
+        if ((searching && found) || advance) begin
+            slot_preamble <= {preamble_open ? preamble : 8'd0, slot_preamble[7:1]};
+            slot_advance  <= {preamble_open ? search_bin - sweep_bin : search_bin, slot_advance[7:1]};
         end
     end
 
@@ -233,11 +258,12 @@ module detector (
     // Sequence
     // ------------------------------------------------------------------------
 
-    logic       slot_done;
+    logic       hit;
+    logic [2:0] slot;
     logic [3:0] detections;
 
-    assign slot_done = (state == SLOT && !hit) || (state == DETECT && zone_done);
-    assign advance   = slot_done;
+    assign hit     = configured && slot_filled[slot] && above[0];
+    assign advance = state == SLOT;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -255,20 +281,13 @@ module detector (
                     end
                 end
                 COLLECT: begin
-                    if (beats == 4'd8) begin
+                    if (beats == 4'd8 && !searching) begin
                         state <= SLOT;
                     end
                 end
                 SLOT: begin
-                    if (hit) begin
-                        state <= DETECT;
-                    end else if (slot == 3'd7) begin
+                    if (slot == 3'd7) begin
                         state <= TRAILER;
-                    end
-                end
-                DETECT: begin
-                    if (zone_done) begin
-                        state <= slot == 3'd7 ? TRAILER : SLOT;
                     end
                 end
                 default: begin
@@ -282,9 +301,9 @@ module detector (
         if (state == MULTIPLY) begin
             slot       <= '0;
             detections <= '0;
-        end else if (slot_done) begin
+        end else if (state == SLOT) begin
             slot <= slot + 3'd1;
-            if (state == DETECT) begin
+            if (hit) begin
                 detections <= detections + 4'd1;
             end
         end
@@ -299,7 +318,7 @@ module detector (
             report_write <= 1'b0;
             record_pop   <= 1'b0;
         end else begin
-            report_write <= (state == DETECT && zone_done) || state == TRAILER;
+            report_write <= (state == SLOT && hit) || state == TRAILER;
             record_pop   <= state == TRAILER;
         end
     end
@@ -308,7 +327,7 @@ module detector (
         if (state == TRAILER) begin
             report_word <= {2'b10, !configured, tag, detections, dropped, noise_length, noise_mantissa};
         end else begin
-            report_word <= {2'b01, zone, target_bin - zone_start, metric_length[0], metric_mantissa[0]};
+            report_word <= {2'b01, slot_preamble[0], slot_advance[0], metric_length[0], metric_mantissa[0]};
         end
     end
 
