@@ -54,7 +54,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +word_cycles=2.32",
+      "+test=workload +word_cycles=2.35",
       "+test=roots",
       "+test=multi",
       "+test=configs +stall=1",
