@@ -69,8 +69,26 @@ proc bound_slack {side} {
 # wires' ends rather than pile up among the registers' clock wires; detailed
 # placement then legalises them. Cells near their loads stay, so that the
 # round reroutes no more than it must.
+#
+# A move is also left out once the hold_window square around its target
+# holds hold_window_limit hold cells. Where a register bank takes hundreds of
+# hold cells (the pass-through's centre stage) their targets fall in a few
+# windows already full of registers, and legalising them there piled them
+# into one free band beside the bank, which the router could not wire.
+proc hold_window_key {x y} {
+    global hold_window
+    set size [ord::microns_to_dbu $hold_window]
+    return "[expr {$x / $size}],[expr {$y / $size}]"
+}
+
 proc hold_cells_to_loads {places} {
-    global block hold_move_distance hold_stub_length
+    global block hold_move_distance hold_stub_length hold_window_limit
+    set filled [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict incr filled [hold_window_key {*}[$inst getLocation]]
+        }
+    }
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -112,7 +130,15 @@ proc hold_cells_to_loads {places} {
             continue
         }
         set share [expr {double([ord::microns_to_dbu $hold_stub_length]) / $distance}]
-        $inst setLocation [expr {round($x + ($x0 - $x) * $share)}] [expr {round($y + ($y0 - $y) * $share)}]
+        set x1 [expr {round($x + ($x0 - $x) * $share)}]
+        set y1 [expr {round($y + ($y0 - $y) * $share)}]
+        set target [hold_window_key $x1 $y1]
+        if {[dict exists $filled $target] && [dict get $filled $target] >= $hold_window_limit} {
+            continue
+        }
+        dict incr filled $target
+        dict incr filled [hold_window_key $x0 $y0] -1
+        $inst setLocation $x1 $y1
         $inst setPlacementStatus PLACED
         incr moved
     }
