@@ -133,5 +133,5 @@ set bound_rounds        3
 set hold_move_distance  20
 set hold_stub_length    10
 set hold_window         10
-set hold_window_limit   100
+set hold_window_fill    0.7
 set hold_end_cell       BUFx2_ASAP7_75t_R

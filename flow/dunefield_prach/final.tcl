@@ -70,23 +70,53 @@ proc bound_slack {side} {
 # placement then legalises them. Cells near their loads stay, so that the
 # round reroutes no more than it must.
 #
-# A move is also left out once the hold_window square around its target
-# holds hold_window_limit hold cells. Where a register bank takes hundreds of
-# hold cells (the pass-through's centre stage) their targets fall in a few
-# windows already full of registers, and legalising them there piled them
-# into one free band beside the bank, which the router could not wire.
-proc hold_window_key {x y} {
+# A target inside a region of the floorplan (the pass-through's stage bands,
+# whose rows the legaliser keeps for their registers) or in a full placement
+# window is given up for the next window back along the wire, towards the
+# cell's place, and the cell stays if every window up to there is taken.
+# Where the centre stage took hundreds of hold cells, their targets fell in
+# its band, and legalising them moved them 40 um on average, past the band
+# into one free strip, which the router could not wire.
+proc window_key {x y} {
     global hold_window
     set size [ord::microns_to_dbu $hold_window]
     return "[expr {$x / $size}],[expr {$y / $size}]"
 }
 
-proc hold_cells_to_loads {places} {
-    global block hold_move_distance hold_stub_length hold_window_limit
-    set filled [dict create]
+proc placement_fill {} {
+    global block hold_window
+    set size [ord::microns_to_dbu $hold_window]
+    set fill [dict create]
     foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]]} {
-            dict incr filled [hold_window_key {*}[$inst getLocation]]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            for {set x [expr {[$box xMin] / $size}]} {$x <= [$box xMax] / $size} {incr x} {
+                for {set y [expr {[$box yMin] / $size}]} {$y <= [$box yMax] / $size} {incr y} {
+                    dict set fill "$x,$y" [expr {double($size) * $size}]
+                }
+            }
+            continue
+        }
+        set key [window_key {*}[$inst getLocation]]
+        if {[dict exists $fill $key]} {
+            dict set fill $key [expr {[dict get $fill $key] + double([$master getWidth]) * [$master getHeight]}]
+        } else {
+            dict set fill $key [expr {double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    return $fill
+}
+
+proc hold_cells_to_loads {places} {
+    global block hold_move_distance hold_stub_length hold_window hold_window_fill
+    set fill [placement_fill]
+    set size [ord::microns_to_dbu $hold_window]
+    set room [expr {$hold_window_fill * $size * $size}]
+    set bands {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend bands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     set moved 0
@@ -129,18 +159,35 @@ proc hold_cells_to_loads {places} {
         if {$distance < [ord::microns_to_dbu $hold_move_distance]} {
             continue
         }
-        set share [expr {double([ord::microns_to_dbu $hold_stub_length]) / $distance}]
-        set x1 [expr {round($x + ($x0 - $x) * $share)}]
-        set y1 [expr {round($y + ($y0 - $y) * $share)}]
-        set target [hold_window_key $x1 $y1]
-        if {[dict exists $filled $target] && [dict get $filled $target] >= $hold_window_limit} {
-            continue
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set step [ord::microns_to_dbu $hold_window]
+        for {set reach [ord::microns_to_dbu $hold_stub_length]} {$reach < $distance} {incr reach $step} {
+            set share [expr {double($reach) / $distance}]
+            set x1 [expr {round($x + ($x0 - $x) * $share)}]
+            set y1 [expr {round($y + ($y0 - $y) * $share)}]
+            set banded 0
+            foreach band $bands {
+                lassign $band left bottom right top
+                if {$x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top} {
+                    set banded 1
+                }
+            }
+            set target [window_key $x1 $y1]
+            set used [expr {[dict exists $fill $target] ? [dict get $fill $target] : 0.0}]
+            if {$banded || $used + $area > $room} {
+                continue
+            }
+            dict set fill $target [expr {$used + $area}]
+            set origin [window_key $x0 $y0]
+            if {[dict exists $fill $origin]} {
+                dict set fill $origin [expr {[dict get $fill $origin] - $area}]
+            }
+            $inst setLocation $x1 $y1
+            $inst setPlacementStatus PLACED
+            incr moved
+            break
         }
-        dict incr filled $target
-        dict incr filled [hold_window_key $x0 $y0] -1
-        $inst setLocation $x1 $y1
-        $inst setPlacementStatus PLACED
-        incr moved
     }
     return $moved
 }
