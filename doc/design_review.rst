@@ -23,7 +23,11 @@ read from. Rows X1 to X6 come from the review of release 2.2's crosstalk
 estimate (the specification, section 10), made by working a hop between
 two switching hops, scan_en into the far partitions and a top net over a
 partition through the estimate by hand and by circuit simulation of the
-extracted wires, on trial R21J.
+extracted wires, on trial R21J. Rows Y1 to Y3 come from working release
+2.2 against the standard's preamble definition (3GPP TS 38.211, section
+6.3.3.1), against the front end's slowest stated rate with eight detections,
+and against the order in which the sign-off reads parasitics and
+constraints.
 
 Each row names the bench run (``+test=NAME`` of the top testbench), the model
 test in ``tests/test_model.py`` or the flow result that covers it. A run
@@ -197,8 +201,9 @@ following table.
      - serious
      - The zone width is counted in root-sequence samples, and each zone
        starts at the bin nearest its exact start (interface specification,
-       sections 3 and 5.7).
-     - test_zone_mapping_width_13, bench runs configs and edge
+       sections 3 and 5.7). Release 2.3 counts the zones from the standard's
+       cyclic shifts (row Y1).
+     - test_zone_mapping_width_13, bench runs configs, edge and roots
    * - S3
      - The noise estimate included the preambles' own bins. A strong
        preamble raised the threshold and hid a weaker one in the same
@@ -297,8 +302,10 @@ following table.
      - moderate
      - The specification (section 3) and the integration notes state the
        rate as a condition on the front end. The plan's load at one word a
-       cycle stays the basis of the schedule.
-     - top bench run workload (36,282 cycles at one word a cycle, run R15)
+       cycle stays the basis of the schedule. Release 2.3 restates the rate
+       as 2.35 cycles a word (row Y2).
+     - top bench run workload (36,282 cycles at one word a cycle, run R15;
+       from release 2.3 at 2.35 cycles a word, row Y2)
    * - P7
      - The plan named no clock gate for the shared multiplier. On either
        engine's gate alone, the other engine's products or the last products
@@ -506,3 +513,48 @@ following table.
      - None in release 2.2. Listed with section 10.4. The net names
        changed in release 2.2's layout, and the net was not traced again.
      - check-crosstalk of run R22
+   * - Y1
+     - The zones were counted upward from bin 0 (zone z from the bin nearest
+       256 z N / 139) and the zone was reported as the preamble index. The
+       standard's preamble v is the root advanced by v N_CS samples, so it
+       peaks at lag (d - v N) mod 139. Root 101, zone width 13, preamble 1
+       at one sample peaks at bin 234 and was reported as preamble 9,
+       advance 19, where the standard gives preamble 1, advance 2. Model,
+       vectors and RTL agreed with each other, so every test passed.
+     - serious
+     - Preamble v of 1 or more starts at the bin nearest
+       256 (139 - v N) / 139, and a detection takes the highest start at or
+       below its bin. A bin below every start is preamble 0 with advance b
+       (interface specification, section 5.7). Model, vectors and RTL
+       changed together in release 2.3.
+     - bench run roots (preambles of shift 1 to 15 on zone widths 7, 13,
+       15, 20 and 70, with the expected figures typed in from the standard;
+       fails on release 2.2's RTL), test_roots_case_matches_standard
+   * - Y2
+     - The detector swept the bins from 0 up to each detection's bin after
+       the eigenvalues, one bin a cycle, which the schedule did not count.
+       At the stated 2.32 cycles a word, with eight detections near bin
+       255, an occasion took 49,536 cycles against 48,000. The stated rate
+       itself came from 20,616 / 8,898 = 2.3169 rounded up, so the
+       documents' own sum gave 48,027.
+     - serious
+     - The eight slots' preambles are found during the eigen phase, and
+       the slot pass takes one cycle a slot. The slowest rate is restated
+       from a measurement with eight detections as 2.35 cycles a word,
+       rounded down (specification, section 3).
+     - bench run workload at +word_cycles=2.35 (47,971 cycles between
+       opening words; 48,060 at 2.36; fails on release 2.2's RTL)
+   * - Y3
+     - The flat and crosstalk checks read the constraints before the
+       parasitics, so the register that every port delay counts from was
+       chosen on clock wires without parasitics, and the flat sessions
+       counted the partitions' flops in the mean, which the top's sign-off
+       leaves out. Run R21 had measured a 23 ps shift from the same order in
+       the final stage, more than the checks' margins. The flat check also
+       only printed its count of drivers without parasitics.
+     - moderate
+     - Both checks read the parasitics first and time the ports from the
+       register that a top-level session like the sign-off's picks; the
+       flat check fails on a loaded net without parasitics.
+     - check-flat and check-crosstalk, each seen to fail on a bad input
+       (run R26)

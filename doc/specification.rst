@@ -39,7 +39,7 @@ Cells, partition                21,787 (synthesis)      run R15, plan 24,000
 Cells, top level's own          16,051 (synthesis)      run R19, plan 20,500
 Cells, whole block              190,347 (synthesis)     8 x 21,787 + 16,051
 SRAM macros                     80                      8 x (8 + 2)
-Cycles per occasion             36,282                  section 3, limit 48,000
+Cycles per occasion             35,961                  section 3, limit 48,000
 Partition outline               112.86 x 112.86 um      section 5.1, frozen
 Die                             265.7 x 490.1 um        section 5.3, frozen
 Clock insertion delay           480 ps (budget)         limit 595 ps
@@ -92,7 +92,7 @@ pass_through     528 bits, three register stages                 north,    1,600
 power_combiner   eight-input adder of the power streams, total   centre    2,500
 candidate_picker peak search and candidate broadcast             centre    2,500
 eigen_combiner   sum of the eight partitions' eigenvalues        centre    1,500
-detector         threshold, zone and timing advance, metric      centre    2,500
+detector         threshold, preamble and timing advance, metric  centre    2,500
 report_queue     16-entry queue and port register                south     1,300
 ================ =============================================== ========= ========
 
@@ -427,31 +427,47 @@ all nine of its words (the interface specification, section 4.5), and that
 room is left by the previous occasion's trailer. The trailer follows the
 eigen phase, so the phases of one occasion run in series with those of the
 next, and the eigen phase is part of every occasion's cycles. The cycles of
-each phase are listed in the following table for releases 1.1 and 2.0 with
-one butterfly unit and the ingress delivering one word a cycle.
+each phase are listed in the following table for releases 1.1, 2.0 and 2.3
+with one butterfly unit and the ingress delivering one word a cycle.
 
-================================================ ============ ============
-Phase                                            Release 1.1  Release 2.0
-================================================ ============ ============
-root setup (ROOT_SETUP_CYCLES)                   160          160
-load: 64 x 139 samples, configuration, end word  8,898        8,894
-inverse FFT: 8 stages of 1,024 butterflies       8,320        8,320
-power sums and stream                            264          1,036
-candidate pick and broadcast                     20           20
-covariance: 64 vectors, two memories             1,034        2,309
-clear of the profile memories                    256          256
-profile_free to ingress open (est.)              10           10
-eigen phase                                      8,869        15,287
-Total per occasion (estimate)                    27,831       36,292
-Measured, run test=workload                      27,878 (R14) 36,282
-================================================ ============ ============
+================================================ ============ ============ ============
+Phase                                            Release 1.1  Release 2.0  Release 2.3
+================================================ ============ ============ ============
+root setup (ROOT_SETUP_CYCLES)                   160          160          160
+load: 64 x 139 samples, configuration, end word  8,898        8,894        8,894
+inverse FFT: 8 stages of 1,024 butterflies       8,320        8,320        8,320
+power sums and stream                            264          1,036        1,036
+candidate pick and broadcast                     20           20           20
+covariance: 64 vectors, two memories             1,034        2,309        2,309
+clear of the profile memories                    256          256          256
+profile_free to ingress open (est.)              10           10           10
+eigen phase                                      8,869        15,287       15,287
+preamble search, during the eigen phase          -            -            0 (2,040 max)
+Total per occasion (estimate)                    27,831       36,292       36,292
+Measured at one word a cycle                     27,878 (R14) 36,282 (R15) 35,961 (R27)
+================================================ ============ ============ ============
 
-The release 2.0 figures come from the merged RTL in the top testbench (run
-R15). Its
-load ends four cycles earlier because the loader's pipeline is shorter, and
-the spine's picker and detector save 57 cycles between them, which the
-estimate leaves out. The eigen phase of release 2.0 takes the same 15,287
-cycles on every occasion, because nothing in it depends on the data.
+The release 2.0 and 2.3 figures come from the merged RTL in the top
+testbench. Their load ends four cycles earlier because the loader's pipeline
+is shorter, and the spine's picker and detector save 57 cycles between them,
+which the estimate leaves out. The eigen phase takes the same 15,287 cycles
+on every occasion, because nothing in it depends on the data.
+
+Up to release 2.2 the detector found each detection's preamble after the
+last eigenvalue beat by sweeping the bins from 0 up to the detection's bin,
+one bin a cycle, which no phase of the schedule counted. Eight detections
+near bin 255 added about 1,830 cycles to an occasion, and release 2.2's RTL
+took 37,793 cycles on the occasions of run R27 at one word a cycle. From
+release 2.3 the detector finds the eight slots' preambles while the eigen
+phase runs, because the candidate bins and the zone width are known from the
+noise estimate on, about 15,000 cycles before the eigenvalues. The search
+takes at most 255 cycles a slot (the interface specification, section 5.7,
+gives the mapping), and the detector waits for it before its first slot, so
+the pass after the eigenvalues takes one cycle a slot whatever the data. The
+release 2.0 measurement (36,282) held such sweeps for its detections. The
+release 2.3 figure is measured on three occasions of eight detections each,
+at zone widths 55 and 13 and with most peaks at bins 199 to 255, and is the
+same on each of them within one cycle.
 
 One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
 butterflies and 16 cycles of drain). A butterfly needs two reads and two
@@ -461,18 +477,23 @@ of them, so a third unit would gain nothing. The measured figure exceeds the
 sum of the phases by 47 cycles, which are the spine's pipeline stages and
 the router's word handling.
 
-The phases other than the load take 27,878 - 8,898 = 18,980 cycles of
-release 1.1's measured occasion. An occasion therefore meets 48,000 cycles
-while the load takes at most 29,020 cycles, that is, while the front end
-delivers the 8,898 words at no less than one word every 3.26 cycles on
-average. At one word every 4.2 cycles an occasion takes about 56,350 cycles
-and misses the limit. In release 2.0 the other phases take 36,282 - 8,898 =
-27,384 cycles, which leaves 20,616 cycles for the load, or one word every
-2.32 cycles at the slowest. A 0.5 ms slot holds 562,500 cycles, which is 20
-occasions of release 1.1 and 15 of release 2.0 at one word a cycle, against
-the 8 needed for two carriers. The top
-testbench's run test=workload measures the figure as
-``bench_occasion_cycles``.
+An occasion's cycles are counted from the acceptance of its opening word to
+that of the next occasion's. The phases other than the load take
+27,878 - 8,898 = 18,980 cycles of release 1.1's measured occasion, so an
+occasion met 48,000 cycles while the front end delivered the 8,898 words at
+no less than one word every 3.26 cycles on average. In release 2.3 the other
+phases take 35,961 - 8,898 = 27,063 cycles with eight detections, which
+leaves 20,937 cycles for the load, or one word every 2.353 cycles. The
+stated slowest rate is one word every 2.35 cycles on average, for which
+27,063 + 8,898 x 2.35 = 47,973 cycles. The top testbench's run
+test=workload delivers its words at exactly that mean rate
+(``+word_cycles=2.35``) and measures 47,971 cycles between opening words
+(``bench_occasion_cycles``), against 48,060 at 2.36 cycles a word (run R27).
+Release 2.0's statement of 2.32 cycles a word (from 20,616 / 8,898 = 2.3169,
+rounded up) did not hold its own sum, and with the detector's sweep release
+2.2 took 49,536 cycles at that rate. A 0.5 ms slot holds 562,500 cycles,
+which is 20 occasions of release 1.1 and 15 of release 2.3 at one word a
+cycle, against the 8 needed for two carriers.
 
 4. Timing
 =========
