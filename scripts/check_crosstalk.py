@@ -27,6 +27,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_flat import read_reference  # noqa: E402
 from top_cells import CLASSES, UNIT_CLASS, pin_class, read_def, unit_of  # noqa: E402
 
 OVER_PARTITIONS = "of these, wires over partitions"
@@ -483,6 +484,7 @@ def glitch(nets, cells, margins, port_driver, port_load):
 FIGURE = re.compile(r"^CROSSTALK view (\S+) mode (\S+) corner (\S+) check (\S+) coupling (\S+) "
                     r"wns (\S+) tns (\S+) violations (\d+)$")
 ANNOTATION = re.compile(r"^CROSSTALK unannotated drivers (\d+) loaded (\d+)$")
+REFERENCE = re.compile(r"^CROSSTALK reference (\S+)$")
 
 
 def read_run(item):
@@ -494,7 +496,8 @@ def read_run(item):
     figures = [m for m in figures if m]
     annotation = [ANNOTATION.match(line) for line in text.splitlines()]
     annotation = [m for m in annotation if m]
-    if len(figures) != 1 or len(annotation) != 1:
+    reference = [m for m in map(REFERENCE.match, text.splitlines()) if m]
+    if len(figures) != 1 or len(annotation) != 1 or len(reference) != 1:
         die(f"{prefix}.log has no figures; the run stopped or was not made")
     figure = figures[0]
     paths = []
@@ -512,7 +515,8 @@ def read_run(item):
     return {"key": key, "view": figure.group(1), "mode": figure.group(2), "corner": figure.group(3),
             "check": figure.group(4), "coupling": figure.group(5), "wns": float(figure.group(6)),
             "tns": float(figure.group(7)), "violations": int(figure.group(8)),
-            "loaded_unannotated": int(annotation[0].group(2)), "paths": paths}
+            "loaded_unannotated": int(annotation[0].group(2)), "reference": reference[0].group(1),
+            "paths": paths}
 
 
 def read_margins(path):
@@ -551,6 +555,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--references", nargs="+", required=True,
+                        help="MODE:CORNER=FILE, the register that the top's sign-off counts port delays from")
     parser.add_argument("--source", default="")
     parser.add_argument("--table", required=True)
     parser.add_argument("--tsv", required=True)
@@ -579,6 +585,10 @@ def main():
 
     out = []
     failures = []
+    references = {}
+    for item in args.references:
+        key, _, path = item.partition("=")
+        references[key] = read_reference(key, path, failures)
     out.append(f"Crosstalk on the top: delay bound and glitch estimate ({args.source})")
     out.append("")
 
@@ -594,6 +604,18 @@ def main():
             failures.append(f"{run['view']} {run['mode']} {run['check']} at {run['corner']}: WNS {run['wns']:.1f} ps")
         if run["loaded_unannotated"]:
             failures.append(f"{run['key']}: {run['loaded_unannotated']} loaded nets without parasitics")
+        name = f"{run['mode']}:{run['corner']}"
+        expected = references.get(name)
+        if name not in references:
+            failures.append(f"{run['key']}: no reference file for {run['mode']} at {run['corner']}")
+        elif expected is not None and run["reference"] != expected:
+            failures.append(f"{run['key']}: port delays count from {run['reference']}, "
+                            f"the top's sign-off session from {expected}")
+    out.append("")
+    out.append("   Port delays count from these registers, as the runs read them")
+    out.append("")
+    for run in runs:
+        out.append(f"    {run['view']:6s} {run['mode']:6s} {run['check']:6s} {run['corner']:6s} {run['reference']}")
     out.append("")
 
     # Glitch, with the SPEFs of every corner

@@ -10,6 +10,7 @@ set factor  $::env(CHECK_COUPLING)
 set reports $::env(CHECK_REPORTS)
 set side    [dict get {setup max hold min} $check]
 source flow/common/platform.tcl
+source scripts/check_session.tcl
 
 # ----------------------------------------------------------------------------
 # Design
@@ -21,9 +22,6 @@ foreach netlist $::env(CHECK_NETLISTS) {
     read_verilog $netlist
 }
 link_design $::env(CHECK_TOP)
-
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
 
 # Each coupling capacitance of the top is scaled by the factor and grounded,
 # which is the timer's only treatment of it: 2 stands for a neighbour
@@ -38,27 +36,16 @@ foreach {instance spef} $::env(CHECK_SPEFS) {
     }
 }
 
-# A driver without parasitics counts only where its net has a load, because
-# unused outputs (a carry out, power_data[35]) have no wire to extract
-report_parasitic_annotation -report_unannotated > ${reports}_annotation.txt
-set handle [open ${reports}_annotation.txt]
-set unannotated 0
-set loaded 0
-foreach line [split [read $handle] "\n"] {
-    set name [string trim $line]
-    set pin [get_pins -quiet $name]
-    if {$name eq "" || [string match Found* $name] || $pin eq ""} {
-        continue
-    }
-    incr unannotated
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        puts "unannotated loaded net [get_full_name $net]"
-        incr loaded
-    }
-}
-close $handle
+lassign [loaded_unannotated ${reports}_annotation.txt] unannotated loaded
 puts "CROSSTALK unannotated drivers $unannotated loaded $loaded"
+
+# The constraints follow the parasitics, as in the sign-off. They are a copy
+# that names the register of the top's own sign-off session for the port
+# delays, because the mean clock arrival moves with the coupling factor and,
+# in the flat view, with the partition's flops.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+puts "CROSSTALK reference [port_reference ${reports}_constraints.sdc]"
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -6,6 +6,7 @@ set corner  $::env(CHECK_CORNER)
 set mode    $::env(CHECK_MODE)
 set reports $::env(CHECK_REPORTS)
 source flow/common/platform.tcl
+source scripts/check_session.tcl
 
 # ----------------------------------------------------------------------------
 # Design
@@ -18,9 +19,6 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $::env(CHECK_TOP)
 
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-
 # Each partition's parasitics go under its instance, the top's at the root
 foreach {instance spef} $::env(CHECK_SPEFS) {
     if {$instance eq "-"} {
@@ -29,7 +27,15 @@ foreach {instance spef} $::env(CHECK_SPEFS) {
         read_spef -path $instance $spef
     }
 }
-report_parasitic_annotation
+lassign [loaded_unannotated ${reports}_annotation.txt] unannotated loaded
+puts "FLAT unannotated drivers $unannotated loaded $loaded"
+
+# The port delays count from a register picked on the clock arrivals as the
+# constraints are read, so they follow the parasitics. A flat run of the top
+# reads a copy that names the register of the top's own sign-off session.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+puts "FLAT reference [port_reference ${reports}_constraints.sdc]"
 
 # ----------------------------------------------------------------------------
 # Slack

@@ -41,8 +41,8 @@ CHECKS_DOCS   ?= $(if $(and $(call checks_signed,$(PARTITION)),$(call checks_sig
 checks_document = $(if $(CHECKS_DOCS),--rst $(CHECKS_DOCS)/$(1) --run "$(CHECKS_RUN)")
 
 .PHONY: checks check-four-state check-passthrough check-scan check-scan-partition check-scan-top \
-        check-parasitics check-flat-runs check-flat check-clocks check-budgets check-partition-runs \
-        check-partition-clocks check-hold check-cells check-picker check-crosstalk
+        check-parasitics check-reference check-flat-runs check-flat check-clocks check-budgets \
+        check-partition-runs check-partition-clocks check-hold check-cells check-picker check-crosstalk
 
 define newline
 
@@ -108,10 +108,49 @@ check-parasitics:
 
 checks_partitions = $(foreach index,0 1 2 3 4 5 6 7,u_partition_$(index) $(call checks_spef,$(PARTITION),$(1)))
 
+# ----------------------------------------------------------------------------
+# Port reference register
+# ----------------------------------------------------------------------------
+# The top's port delays count from the register that at_mean_arrival picks
+# as the constraints are read. The top's sign-off picks it in a session of
+# the top alone, with the partition's timing views and the parasitics read
+# first, one mode and corner at a time. A flat session would count the
+# partition's flops into the mean, and the crosstalk bound's scaled coupling
+# moves the clock arrivals, so those runs read a copy of the constraints that
+# names the register of this session instead.
+REFERENCE_DIR ?= $(CHECKS_DIR)/reference
+
+define checks_reference_run
+	-env CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_REPORTS=$(REFERENCE_DIR)/$(1)_$(2) \
+	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
+	    CHECK_VIEWS=$(PARTITION_DIR)/$(PARTITION)_$(2).lib CHECK_NETLISTS=$(call checks_netlist,$(TOP)) \
+	    CHECK_SPEF=$(call checks_spef,$(TOP),$(2)) CHECK_REFERENCE=$(REFERENCE_DIR)/$(1)_$(2).txt \
+	    $(CHECKS_TIMER) scripts/check_reference.tcl > $(REFERENCE_DIR)/$(1)_$(2).log 2>&1
+
+endef
+
+check-reference: check-parasitics
+	rm -rf $(REFERENCE_DIR)
+	mkdir -p $(REFERENCE_DIR)
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(call checks_reference_run,$(mode),$(corner))))
+
+# checks_reference_sdc MODE CORNER FILE: the top's constraints with the
+# reference register of that mode and corner
+define checks_reference_sdc
+	$(PYTHON) scripts/reference_sdc.py --sdc constraints/$(TOP)_$(1).sdc --reference $(REFERENCE_DIR)/$(1)_$(2).txt \
+	    --mode $(1) --corner $(2) --out $(3)
+
+endef
+
+checks_references = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(REFERENCE_DIR)/$(mode)_$(corner).txt))
+
+# ----------------------------------------------------------------------------
+# Flat runs
+# ----------------------------------------------------------------------------
 # A run that stops leaves no figures, which check_flat.py then fails.
 define checks_flat_run
 	-env CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_REPORTS=$(CHECKS_DIR)/flat/$(1)_$(2) \
-	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
+	    CHECK_TOP=$(TOP) CHECK_SDC=$(CHECKS_DIR)/flat/$(1)_$(2)_reference.sdc \
 	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(call checks_netlist,$(PARTITION))" \
 	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(2)) $(call checks_partitions,$(2))" \
 	    CHECK_PORTS=$(CHECKS_DIR)/flat/ports_$(1)_$(2).txt CHECK_ENVIRONMENT=$(CHECKS_DIR)/flat/environment_$(1)_$(2).txt \
@@ -121,14 +160,17 @@ define checks_flat_run
 
 endef
 
-check-flat-runs: check-parasitics
+check-flat-runs: check-parasitics check-reference
 	mkdir -p $(CHECKS_DIR)/flat
 	rm -f $(CHECKS_DIR)/flat/*
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS), \
+	    $(call checks_reference_sdc,$(mode),$(corner),$(CHECKS_DIR)/flat/$(mode)_$(corner)_reference.sdc)))
 	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(call checks_flat_run,$(mode),$(corner))))
 
 check-flat: check-flat-runs
 	$(PYTHON) scripts/check_flat.py --source "$(checks_source)" --table $(CHECKS_DIR)/flat.txt \
-	    --logs $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
+	    --logs $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(mode):$(corner)=$(CHECKS_DIR)/flat/$(mode)_$(corner).log)) \
+	    --references $(checks_references)
 
 # Arrivals at the sinks and at each partition's clock entry come from the
 # flat runs in func
@@ -195,11 +237,13 @@ crosstalk_libs = $(foreach flavor,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/N
                      AO_$(flavor)_$(1)_nldm_211120.lib.gz OA_$(flavor)_$(1)_nldm_211120.lib.gz \
                      SEQ_$(flavor)_$(1)_nldm_220123.lib))
 
-# crosstalk_run VIEW MODE CHECK CORNER COUPLING
+# crosstalk_run VIEW MODE CHECK CORNER COUPLING. Both views read the copy of
+# the constraints that names the sign-off's reference register. Left to pick
+# its own, the top view moves with the scaled coupling of the clock wires.
 define crosstalk_run
 	-env CHECK_CORNER=$(4) CHECK_MODE=$(2) CHECK_VIEW=$(1) CHECK_SIDE=$(3) CHECK_COUPLING=$(5) \
 	    CHECK_PARTITION_COUPLING=$(CROSSTALK_PARTITION_COUPLING) \
-	    CHECK_REPORTS=$(CROSSTALK_DIR)/$(1)_$(2)_$(3) CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(2).sdc \
+	    CHECK_REPORTS=$(CROSSTALK_DIR)/$(1)_$(2)_$(3) CHECK_TOP=$(TOP) CHECK_SDC=$(CROSSTALK_DIR)/$(2)_$(4)_reference.sdc \
 	    CHECK_VIEWS="$(if $(filter top,$(1)),$(PARTITION_DIR)/$(PARTITION)_$(4).lib)" \
 	    CHECK_NETLISTS="$(call checks_netlist,$(TOP)) $(if $(filter flat,$(1)),$(call checks_netlist,$(PARTITION)))" \
 	    CHECK_SPEFS="- $(call checks_spef,$(TOP),$(4)) $(if $(filter flat,$(1)),$(call checks_partitions,$(4)))" \
@@ -208,9 +252,11 @@ define crosstalk_run
 endef
 
 .PHONY: check-crosstalk
-check-crosstalk:
+check-crosstalk: check-reference
 	rm -rf $(CROSSTALK_DIR)
 	mkdir -p $(CROSSTALK_DIR)
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(sort $(CROSSTALK_SETUP) $(CROSSTALK_HOLD)), \
+	    $(call checks_reference_sdc,$(mode),$(corner),$(CROSSTALK_DIR)/$(mode)_$(corner)_reference.sdc)))
 	$(foreach view,$(CROSSTALK_VIEWS),$(foreach mode,$(CHECKS_MODES), \
 	    $(call crosstalk_run,$(view),$(mode),setup,$(CROSSTALK_SETUP),2)$(call crosstalk_run,$(view),$(mode),hold,$(CROSSTALK_HOLD),0)))
 	$(foreach corner,$(CHECKS_CORNERS),$(PYTHON) scripts/noise_margin.py --corner $(corner) \
@@ -224,7 +270,7 @@ check-crosstalk:
 	    --partition-spef $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(call checks_spef,$(PARTITION),$(corner))) \
 	    --liberty $(foreach corner,$(CHECKS_CORNERS),$(foreach lib,$(call crosstalk_libs,$(corner)) $(PARTITION_DIR)/$(PARTITION)_$(corner).lib,$(corner)=$(lib))) \
 	    --margins $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(CROSSTALK_DIR)/margins_$(corner).txt) \
-	    --def $(call checks_def,$(TOP)) --partition-lef $(CHECKS_PARTITION_LEF) \
+	    --def $(call checks_def,$(TOP)) --partition-lef $(CHECKS_PARTITION_LEF) --references $(checks_references) \
 	    --table $(CHECKS_DIR)/crosstalk.txt --tsv $(CHECKS_DIR)/crosstalk_nets.tsv
 
 # ============================================================================
