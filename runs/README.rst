@@ -69,6 +69,9 @@ R24    dunefield_prach  sign-off     +42.1      0        +5.5      0         0  
 R25    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
 R25    dunefield_prach  sign-off     +42.1      0        +5.5      0         0     3,912
 R25    both, flat       own checks   +20.0      0        +5.5      -         -     30,650 (5)
+R26    prach_partition  sign-off     +7.7 (10)  0        +0.6      -         -     -
+R26    dunefield_prach  sign-off     +61.4 (10) 0        -1.4      -         -     -
+R26    both, flat       own checks   +20.0 (10) 0        -1.4      -         -     -
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -78,7 +81,9 @@ windows. (5) all cells of the block, eight partitions and the spine.
 scratch checkout, with the delay cells and the scan inputs' shift timing,
 the third of three trial layouts. (8) timing and electrical groups only;
 R19B to R19G are in their record. (9) timing, electrical and clocks groups
-only; R21A to R21N and R24D are in their records.
+only; R21A to R21N and R24D are in their records. (10) slack and
+electrical checks only, on a top of the preamble search whose final stage
+stopped in extraction.
 The DRC column counts markers in rules that stock blocks do not break, on
 the windows that the deck ran.
 
@@ -140,6 +145,9 @@ the windows that the deck ran.
   cell check on a new cell name.
 - ``r25_release.rst``: the release 2.2 run at one commit, with the whole and
   release runs of both configurations, the own checks and the hand-off.
+- ``r26_check_reference.rst``: the register that the flat and crosstalk
+  checks count the top's port delays from, before and after it was taken
+  from a session like the top's sign-off.
 
 3. RTL freeze
 =============
