@@ -125,6 +125,7 @@ define checks_reference_run
 	    CHECK_TOP=$(TOP) CHECK_SDC=constraints/$(TOP)_$(1).sdc \
 	    CHECK_VIEWS=$(PARTITION_DIR)/$(PARTITION)_$(2).lib CHECK_NETLISTS=$(call checks_netlist,$(TOP)) \
 	    CHECK_SPEF=$(call checks_spef,$(TOP),$(2)) CHECK_REFERENCE=$(REFERENCE_DIR)/$(1)_$(2).txt \
+	    CHECK_SIGNOFF_SDC=$(if $(call checks_signed,$(TOP)),$(CHECKS_SIGNOFF_$(TOP))/timing/$(1)/$(2)/effective.sdc) \
 	    $(CHECKS_TIMER) scripts/check_reference.tcl > $(REFERENCE_DIR)/$(1)_$(2).log 2>&1
 
 endef
