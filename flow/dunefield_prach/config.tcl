@@ -110,6 +110,7 @@ set early_lead          27
 # M6 and M7 carry little beside the clock trunk and the long spine nets, so
 # they keep more of their capacity than the spine's crowded lower layers.
 set route_adjustment    {M2-M5 0.25 M6-M7 0.10}
+set ingress_spacing     {M2:M7 *2}
 set fill_cells          {}
 foreach flavor {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -22,6 +22,25 @@ proc overflow_count {report} {
 }
 
 # ----------------------------------------------------------------------------
+# Ingress wires
+# ----------------------------------------------------------------------------
+# The ingress port buffers stand at the north edge and drive 100 um and more
+# into the spine, with over half of each wire's capacitance coupled. The
+# crosstalk bound counts that coupling twice, which took the ingress router's
+# mode registers 7.7 ps past it. Double spacing on these wires halves it.
+create_ndr -name ingress_space -spacing $ingress_spacing
+set spaced 0
+foreach port [get_ports {ingress_valid ingress_data[*]}] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            assign_ndr -ndr ingress_space -net [get_full_name [get_nets -of_objects $out]]
+            incr spaced
+        }
+    }
+}
+puts "Route: $spaced ingress wires at double spacing"
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Any overflow stops the stage here, ahead of detailed routing. The router
