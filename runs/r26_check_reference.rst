@@ -233,8 +233,8 @@ the noise margins and the glitch estimate.
   picosecond. At the top the first and second candidates lie 0.017 ps
   apart at SS and 0.019 ps at FF (``centre_stage[171]`` and
   ``centre_stage[190]``), so laypnr and the sign-off could part on another
-  layout. No check compares the pick with the sign-off's own, so such a
-  parting would go unseen.
+  layout. Release 2.3's layout showed such a parting (section 8), and the
+  checks now take the sign-off's own register on sign-off layouts.
 - With ``CHECKS_TIMER="sta -no_splash -exit"`` the reference sessions read
   the sign-off's setup and hold exactly and picked the same register, and
   the flat setup at func SS read +28.6 ps against laypnr's +20.0 ps. On
@@ -250,3 +250,26 @@ the noise margins and the glitch estimate.
 - The top's layout failed the sign-off's hold (-1.4 ps at FF), and the
   crosstalk estimate fails on its glitch count (252 nets at SS, 185 at FF),
   as before the fix. Neither is a fault of the checks.
+
+8. Sign-off's own register
+==========================
+
+On release 2.3's top (trial C of run R28, commit c8d48c5) the reference
+session picked ``u_pass_through.centre_stage[408]`` at SS where the
+sign-off's constraints as read (``timing/func/SS/effective.sdc`` of its run)
+name ``centre_stage[256]``, 0.087 ps apart in clock arrival, and the same
+register at FF (``centre_stage[413]``). The crosstalk setup bound read -6.4
+ps with the session's register and -7.7 ps with the sign-off's. From commit
+36a2bde, with ``CHECKS_LAYOUT=signoff``, the reference session reads the
+sign-off's constraints of its mode and corner, takes the one register that
+they name, and logs its own pick beside it::
+
+    REFERENCE session picked u_pass_through.centre_stage[408]$_DFF_P_/CLK, sign-off
+        u_pass_through.centre_stage[256]$_DFF_P_/CLK, clock arrivals 0.087 ps apart
+
+A copy of those constraints with one reference pin changed to
+``centre_stage[257]`` stopped the session (exit 1)::
+
+    Error: check_reference.tcl, 63 build/bad_ref/effective.sdc counts the port delays from 2 registers, not one
+
+On stage layouts the session's own pick stands, as above.
