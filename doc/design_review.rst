@@ -554,7 +554,9 @@ following table.
        only printed its count of drivers without parasitics.
      - moderate
      - Both checks read the parasitics first and time the ports from the
-       register that a top-level session like the sign-off's picks; the
-       flat check fails on a loaded net without parasitics.
+       register that the top's sign-off names in its constraints as read,
+       or on a stage layout from the one that a session of the top alone
+       picks, and fail where a run counts from another. The flat check
+       fails on a loaded net without parasitics.
      - check-flat and check-crosstalk, each seen to fail on a bad input
-       (run R26)
+       (run R26); figures on release 2.3's layout in run R28

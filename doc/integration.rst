@@ -216,9 +216,9 @@ latency at each corner.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The SoC must therefore deliver core_clk to the
 block's pin earlier than to its own registers that exchange data with the
-block, by the block's mean latency to its port registers (364 ps at SS and
-223 ps at FF in run R25), so that both sides work on the same edge. The
-pass-through's north stage is clocked up to 39 ps ahead of that mean.
+block, by the block's mean latency to its port registers (366 ps at SS and
+226 ps at FF in run R28), so that both sides work on the same edge. The
+pass-through's north stage is clocked up to 40 ps ahead of that mean.
 
 Inside the block the clock reaches each partition's clock pin through the
 trunk and H-tree of the spine. Its arrival is measured in the flat timing of
@@ -232,7 +232,7 @@ from the one that the netlist gives. The first of the following tables lists
 the arrivals, which are later for the two southern rows (u_partition_2, 3, 6
 and 7) than for the northern ones. A partition placed in another top needs
 the same arrival at its pin, within the 80 ps skew budget of its port
-budgets (section 9), and adds 189 to 209 ps at SS (118 to 133 ps at FF) to
+budgets (section 9), and adds 189 to 209 ps at SS (118 to 133 ps at FF, run R25) to
 its sinks in its own timing.
 
 .. include:: clock_arrival.rst
@@ -278,8 +278,9 @@ scan_out   out   36    south   chain outputs
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In release
-2.0 a partition's chain holds 850 flops, and the spine's chains 0 to 2 hold
-1,374 flops and chain 3 holds 1,375 (scan shift check of runs R20 and R25). Release
+2.0 a partition's chain holds 850 flops. In release 2.3 the spine's chains 0
+and 2 hold 1,402 flops and chains 1 and 3 hold 1,403 (scan shift check of
+run R28), against 1,374 and 1,375 in releases 2.1 and 2.2. Release
 1.1's partition chains held 1,570 flops and its spine chains 1,785 to 1,815,
 so a test program for release 1.1 must be regenerated. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
@@ -307,8 +308,8 @@ and are estimates.
 ======================== ============== ====================================
 Item                     Power at TT    Source
 ======================== ============== ====================================
-One partition            23.09 mW       partition sign-off, run R25
-Whole block              208.93 mW      top sign-off, run R25, each partition
+One partition            23.09 mW       partition sign-off, run R28
+Whole block              209.51 mW      top sign-off, run R28, each partition
                                         at its own run's figure
 SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
 ======================== ============== ====================================
@@ -349,6 +350,16 @@ scan_out                                    out   shift   -80 ps       3.5 ns
 
 .. include:: partition_budgets.rst
 
+Release 2.3's layout misses these limits at five pins (``make check-budgets``
+of run R28). The inputs u_partition_0/config_root[4] and
+u_partition_7/candidate_bin[0] see 7.5 and 8.7 ps at FF against 6.7 and 6.9
+ps, because the slew repair's BUFx2 that feeds their pin drivers stands
+about 50 um away. The eigen_valid outputs of u_partition_1, 3 and 5 carry
+5.7 to 7.0 fF against 5 fF, because their nets are shorter than the span
+at which layout adds a load buffer yet fan out to ten return-path gates. The
+partition's own timing at those pins was therefore not shown for the
+placed context.
+
 10. What was not checked
 ========================
 
@@ -360,7 +371,7 @@ Item                             Extent
 ================================ =============================================
 DRC                              on the sign-off command's sampled windows only
                                  (36 of 144 in the partition, 270 of 1,350 in
-                                 the block, run R25); the rest of each die was not run
+                                 the block, run R28); the rest of each die was not run
                                  through the deck
 SRAM timing                      typical views only, derated at SS and FF, so
                                  every path through an SRAM is an estimate
@@ -407,6 +418,10 @@ Release Commit  Run   Change
 2.2     17679a7 R25   the top's own crosstalk estimate and a repair on its
                       bound, buffers at every partition pin, trimmed spine
                       leaves; release 2.1's function, ports, die and partition
+2.3     545c3e1 R28   preamble index and timing advance by the cyclic shifts of
+                      TS 38.211, the preamble found during the eigen phase,
+                      slowest ingress rate 2.35 cycles a word; new top layout,
+                      release 2.0's partition
 ======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
@@ -499,4 +514,37 @@ Clock               the spine's leaf drivers are trimmed by threshold
 Crosstalk           the top is routed without the router's crosstalk cures,
                     as in release 2.1, and now meets its own delay bound;
                     the glitch estimate still fails (section 10)
+=================== ==========================================================
+
+Release 2.3 changes the detection report and the top's layout. The ports,
+word formats, pin positions, die and the partition's RTL, netlist, layout
+and views are release 2.2's. What changes for an integrator is listed in
+the following table.
+
+=================== ==========================================================
+Item                Change in release 2.3
+=================== ==========================================================
+Detection words     the preamble index and timing advance follow the cyclic
+                    shifts of TS 38.211 (the interface specification, section
+                    5.7): for a zone width other than 0 and a preamble other
+                    than 0 both fields differ from release 2.2's, and a bin
+                    below every preamble's start reads as preamble 0
+Occasion            35,961 cycles at one ingress word a cycle whatever the
+                    data, and 48,000 while the front end delivers an
+                    occasion's words at one every 2.35 cycles or faster
+                    (section 1), where release 2.2 could exceed 48,000 at its
+                    stated 2.32 with eight detections at high bins
+Partition           none: release 2.0's views and layout (final DEF MD5
+                    8f292d21...)
+Timing model        new Liberty views of the block from release 2.3's
+                    layout; the port budgets are unchanged and met
+Power and supply    209.51 mW for the block in place of 208.93 mW (section
+                    8); the same bump array
+Scan                the same 36 chains and ports; the spine's chains hold
+                    the detector's new registers, so test patterns must be
+                    regenerated from release 2.3's netlist
+Crosstalk           the 65 ingress wires behind the north-edge port buffers
+                    are routed at double spacing; the top meets its own
+                    delay bound, and the glitch estimate still fails
+                    (section 10)
 =================== ==========================================================

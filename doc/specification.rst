@@ -1052,41 +1052,43 @@ timer takes no factor under 0, so the speed-up at FF was not probed.
 10.5 Results
 ------------
 
-The estimate on the sign-off extractions of releases 2.0, 2.1 and 2.2 is
-given in the following table, in ps for the bounds with the failing
-endpoints in brackets, and as nets over the noise margin for the glitch
-estimate. R23 is release 2.2's second release run, whose layout was
-replaced (section 10.6); R25 is release 2.2. Shift mode meets both bounds
-with over 0.9 ns of setup slack and the same hold slack as func in each
-release.
+The estimate on the sign-off extractions of releases 2.0 to 2.3 is given
+in the following table, in ps for the bounds with the failing endpoints in
+brackets, and as nets over the noise margin for the glitch estimate. R23 is
+release 2.2's second release run, whose layout was replaced (section 10.6);
+R25 is release 2.2 and R28 release 2.3. From release 2.3 the port delays of
+every run count from the sign-off's own reference register (the design
+review, row Y3); the earlier figures counted from registers picked before
+the parasitics were read. Shift mode meets both bounds with over 0.9 ns of
+setup slack and the same hold slack as func in each release.
 
-======================================== ============ ============= ============ ============
-Figure                                   2.0 (R18)    2.1 (R20)     R23          2.2 (R25)
-======================================== ============ ============= ============ ============
-Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)    +13.6
-Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3         +3.2
-Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)    +13.6
-Hold bound, flat, FF                     +5.5         +1.4          +1.3         +3.2
-Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386    268 / 212
-======================================== ============ ============= ============ ============
+======================================== ============ ============= ============ ============ ============
+Figure                                   2.0 (R18)    2.1 (R20)     R23          2.2 (R25)    2.3 (R28)
+======================================== ============ ============= ============ ============ ============
+Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)    +13.6        +6.6
+Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3         +3.2         +4.0
+Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)    +13.6        +6.6
+Hold bound, flat, FF                     +5.5         +1.4          +1.3         +3.2         +4.0
+Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386    268 / 212    327 / 240
+======================================== ============ ============= ============ ============ ============
 
 The nets over the margin at SS are given by class in the following table.
 
-======================================== ============ ============= ============
-Class                                    2.0 (R18)    2.1 (R20)     2.2 (R25)
-======================================== ============ ============= ============
-Pass-through hops and ports              239          132           164
-Ingress fan-out to the partitions        17           6             48
-Candidate broadcast                      2            2             9
-Power/eigen return path                  3            20            20
-Report path                              1            12            9
-Scan chains and scan_en                  28           39            17
-Reset                                    0            0             1
-Clock                                    0            0             0
-Not classed                              3            -             -
-Of these, wires over partitions          0            0             0
-Total                                    293          211           268
-======================================== ============ ============= ============
+======================================== ============ ============= ============ ============
+Class                                    2.0 (R18)    2.1 (R20)     2.2 (R25)    2.3 (R28)
+======================================== ============ ============= ============ ============
+Pass-through hops and ports              239          132           164          191
+Ingress fan-out to the partitions        17           6             48           49
+Candidate broadcast                      2            2             9            16
+Power/eigen return path                  3            20            20           39
+Report path                              1            12            9            13
+Scan chains and scan_en                  28           39            17           19
+Reset                                    0            0             1            0
+Clock                                    0            0             0            0
+Not classed                              3            -             -            -
+Of these, wires over partitions          0            0             0            -
+Total                                    293          211           268          327
+======================================== ============ ============= ============ ============
 
 The router's crosstalk cures in release 2.0 bought the delay bound, at
 5,738 buffers. They did not keep the glitch estimate under its margin,
@@ -1142,6 +1144,15 @@ New hold cells driving over 20 um moved to   0      415 cells moved (327 and 88 
 A hold cell at the end of a held hop         1      the hop nets are held through hold repair, so an
                                                     end that a hop register drives directly is padded
                                                     at the end
+Release 2.3: a hold cell's move steps back   0      the centre stage's hold cells had targets in its
+along its wire out of the stage bands and           band, whose rows the legaliser keeps for the
+out of windows over 70% full                        stage, and moved 40 um past it into one strip;
+                                                    the route then left 13,357 markers and the final
+                                                    extraction stopped (section 10.7)
+Release 2.3: double spacing on the 65        0      the ingress router's mode paths from
+ingress wires behind the port buffers               ingress_data[51] had missed the setup bound by
+                                                    7.7 ps on a 130 um wire 69% coupled; bound
+                                                    setup +6.6 ps (R28)
 ============================================ ====== ===================================================
 
 Two trials moved the hold cells all the way to their loads. In the second
@@ -1154,3 +1165,28 @@ longer in all, and read 68 ps at its sinks at SS against 52 ps in R23. 10 um sho
 loads the worst clock slew was 47.5 ps. A trial with BUFx12f hop
 repeaters (R24D) left router markers at the route stage and was stopped
 before any extraction.
+
+10.7 Release 2.3
+----------------
+
+Release 2.3 changes the detector in the spine (the interface specification,
+section 5.7), so the top is synthesized and laid out again, with 16,133
+cells at synthesis against 16,051. With release 2.2's flow the new netlist
+took 760 hold cells on the centre stage of the pass-through against 421,
+and the first round of the bound repair left 358 router markers beside the
+stage, the second 13,357, after which the final extraction stopped on the
+shorts. A probe of the first round showed that the moved cells' targets lay
+in the stage's band and that legalisation took them a median of 40 um
+down past it. Stepping back along each wire out of the bands and out of
+placement windows over 70% full leaves them a median of 0.24 um from their
+targets, north of the band as in release 2.2, and every round then routes
+without a marker. That layout met the hold bound but missed the setup bound
+by 7.7 ps on three mode registers of the ingress router, whose path starts
+with 130 um of wire from ingress_data[51]'s port buffer at 69% coupling.
+Setup repair with more effort, with pin swaps and with its default sequence
+left it at -8.1 ps, and a repeater halfway along the wire made it -15.9 ps,
+because a hold cell's branch stays on the same wire. Double spacing on the
+ingress wires meets the bound at +6.6 ps. The glitch count at SS rose from
+268 to 327 nets, mostly on the pass-through (191) and the return path (39).
+The top places 22,372 cells of its own (1,841 hold cells, 1,713 of them on
+the pass-through), and the block 8 x 23,797 + 22,372 = 212,748 (run R28).

@@ -72,6 +72,11 @@ R25    both, flat       own checks   +20.0      0        +5.5      -         -  
 R26    prach_partition  sign-off     +7.7 (10)  0        +0.6      -         -     -
 R26    dunefield_prach  sign-off     +61.4 (10) 0        -1.4      -         -     -
 R26    both, flat       own checks   +20.0 (10) 0        -1.4      -         -     -
+R28C   dunefield_prach  sign-off (9) +49.5      0        +6.6      0         -     -
+R28D   dunefield_prach  sign-off (9) +59.0      0        +6.6      0         -     -
+R28    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R28    dunefield_prach  sign-off     +59.0      0        +6.6      0         0     3,899
+R28    both, flat       own checks   +20.0      0        +6.2      -         -     30,636 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -81,7 +86,7 @@ windows. (5) all cells of the block, eight partitions and the spine.
 scratch checkout, with the delay cells and the scan inputs' shift timing,
 the third of three trial layouts. (8) timing and electrical groups only;
 R19B to R19G are in their record. (9) timing, electrical and clocks groups
-only; R21A to R21N and R24D are in their records. (10) slack and
+only; R21A to R21N, R24D and R28A to R28B are in their records. (10) slack and
 electrical checks only, on a top of the preamble search whose final stage
 stopped in extraction.
 The DRC column counts markers in rules that stock blocks do not break, on
@@ -147,7 +152,13 @@ the windows that the deck ran.
   release runs of both configurations, the own checks and the hand-off.
 - ``r26_check_reference.rst``: the register that the flat and crosstalk
   checks count the top's port delays from, before and after it was taken
-  from a session like the top's sign-off.
+  from a session like the top's sign-off, and from the sign-off's own
+  constraints on sign-off layouts.
+- ``r27_preamble_search.rst``: the preamble index of TS 38.211 and the
+  occasion time at the slowest front-end rate, measured on releases 2.2 and
+  2.3 RTL.
+- ``r28_release.rst``: release 2.3's trial layouts (hold cell moves out of
+  the stage bands, spaced ingress wires) and its release run at one commit.
 
 3. RTL freeze
 =============
@@ -164,3 +175,8 @@ both benches and the mutants and whose partition laid out within the
 specification's 24,000 cells in run R15. The partition's outline is fixed
 from that netlist at 54% (112.86 x 112.86 um). A later RTL change again
 needs a reason from a report, a review or a failing test.
+
+Release 2.3 changes the detector's RTL after release 2.0's freeze, for the
+reason of two failing tests: bench run roots with preambles made from
+TS 38.211, and bench run workload at the slowest stated front-end rate
+(run R27). The partition's RTL is unchanged.

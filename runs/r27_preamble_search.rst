@@ -2,9 +2,9 @@
 .. r27_preamble_search.rst: preamble mapping and the slowest ingress rate
 .. ===========================================================================
 
-=================================================
+==================================================
 R27: preamble mapping and the slowest ingress rate
-=================================================
+==================================================
 
 Run R27 measured the detector of release 2.2 and of release 2.3 in the top
 testbench, on the vectors of commit 767b345, under the sign-off's bench
