@@ -253,9 +253,12 @@ section 7).
 * The front end need not stop in mid-occasion. The block accepts and
   discards every word up to and including the first occasion end word after
   the reset, and reports nothing for it.
-* report_valid is low during a reset, so a report word that was on offer is
-  withdrawn without being taken. A consumer that is not reset with the block
-  must allow for a lost word and for a missing trailer.
+* At the first edge that samples core_rst_n low a handshake still completes
+  on both ports: a report word on offer with report_ready high is taken, and
+  an ingress word is lost to the reset. report_valid is low from that edge,
+  so a report word on offer without report_ready is withdrawn without being
+  taken. A consumer that is not reset with the block must allow for a lost
+  word and for a missing trailer.
 * Until a configuration word takes effect after reset, every occasion reports
   only a trailer with its unconfigured flag set.
 * The pass-through is not reset. pass_out carries pass_in three cycles late

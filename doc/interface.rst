@@ -137,15 +137,18 @@ partitions (5 cycles), one cycle for every clock gate to open, and the
 clearing of every valid bit. During reset and until every partition has
 cleared its profile memories (256 cycles after the partition leaves reset),
 ingress_ready and report_valid are low. ingress_ready is low from the first
-rising edge that samples core_rst_n low.
+rising edge that samples core_rst_n low. At that edge a handshake still
+completes on both ports. The report word is taken. The ingress word is lost
+to the reset and does not end the discard that follows it.
 
 After reset the router discards every ingress word up to and including the
 first occasion end word, because the front end may have been in the middle of
 an occasion. Those words are accepted (ingress_ready high once the partitions
 are free) but neither counted nor reported, and a configuration word among
-them is ignored. Reset clears the configuration, the noise floor exponent
-with the other fields, so occasions are unconfigured (section 4.4) until a
-configuration word accepted after reset takes effect. The pass-through is not
+them is ignored. The discarded end word does not close ingress. Reset
+clears the configuration, the noise floor exponent with the other fields, so
+occasions are unconfigured (section 4.4) until a configuration word accepted
+after reset takes effect. The pass-through is not
 reset.
 
 5. Processing
@@ -343,7 +346,9 @@ profile_free      out   1     profile memories cleared and free
 power_valid       out   1     power stream beat
 power_data        out   36    P[n], bins 0 to 255 in consecutive cycles
 candidate_valid   in    1     candidate beat
-candidate_bin     in    8     bin of slot 0 to 7 in consecutive beats
+candidate_bin     in    8     bin of slot 0 to 7: eight candidate beats, in
+                              slot order, with or without idle cycles between
+                              them
 eigen_valid       out   1     eigenvalue beat
 eigen_data        out   36    eigenvalue of slot 0 to 7 in consecutive beats
 scan_en           in    1     scan shift enable
@@ -355,25 +360,30 @@ scan_out          out   4     scan chain outputs
 ------------
 
 1. profile_free is high. The spine sends occasion_start with config_root.
-   profile_free falls in the next cycle.
+   profile_free is low from the edge after the one that samples
+   occasion_start.
 2. No sample arrives in the 160 cycles after occasion_start. Samples then
    arrive at up to one a cycle, with no backpressure, followed by
    occasion_end.
 3. The partition runs the inverse FFT. Once the previous occasion's eigen
    phase has ended, it forms the power sums and sends 256 power beats on
    consecutive cycles.
-4. The spine sends eight candidate beats. The partition may receive them at any
-   time after its last power beat. Any eight bins may be sent, in any order and
-   with repeats, and each gives its slot's window as in section 5.5.
+4. The spine sends eight candidate beats, in slot order, with or without idle
+   cycles between them. The partition may receive them at any time after its
+   last power beat. Any eight bins may be sent, unsorted and with repeats,
+   and each gives its slot's window as in section 5.5.
 5. Once the previous occasion's eigenvalues have been sent, the partition forms
    the covariances, releases the profile memories and clears them in 256
    cycles, then raises profile_free. It sends the eight eigenvalue beats when
    the power method ends, which may be after profile_free rises.
 
 After reset the partition clears its profile memories and then raises
-profile_free. Every phase after occasion_end lasts a fixed number of cycles,
-and each wait is for an event that the eight partitions see in the same
-cycle, so they stay in lockstep.
+profile_free. The partition registers core_rst_n once, so profile_free,
+power_valid and eigen_valid are low from the second edge that samples
+core_rst_n low, and profile_free rises at the 257th edge after the first edge
+that samples it high. Every phase after occasion_end lasts a fixed number
+of cycles, and each wait is for an event that the eight partitions see in the
+same cycle, so they stay in lockstep.
 
 7.3 Latency across the spine
 ----------------------------

@@ -477,9 +477,10 @@ of them, so a third unit would gain nothing. The measured figure exceeds the
 sum of the phases by 47 cycles, which are the spine's pipeline stages and
 the router's word handling.
 
-An occasion's cycles are counted from the acceptance of its opening word to
-that of the next occasion's. The phases other than the load take
-27,878 - 8,898 = 18,980 cycles of release 1.1's measured occasion, so an
+Cycles per occasion are counted between the acceptance of the opening words
+of consecutive occasions in a sustained workload, with the report port always
+ready, and the figure is the largest such interval. The phases other than
+the load take 27,878 - 8,898 = 18,980 cycles of release 1.1's measured occasion, so an
 occasion met 48,000 cycles while the front end delivered the 8,898 words at
 no less than one word every 3.26 cycles on average. In release 2.3 the other
 phases take 35,961 - 8,898 = 27,063 cycles with eight detections, which

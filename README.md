@@ -89,7 +89,7 @@ again, read from R28's runs.
 
 | Target | Limit | Result |
 |---|---|---|
-| Occasion throughput (`bench_occasion_cycles`), front end at 2.35 cycles a word | 48,000 cycles | 47,971 (35,961 at one word a cycle, run R27) |
+| Occasion throughput (`bench_occasion_cycles`: cycles between the acceptance of the opening words of consecutive occasions in a sustained workload, report port always ready), front end at 2.35 cycles a word | 48,000 cycles | 47,971 (35,961 at one word a cycle, run R27) |
 | Cells as placed, partition | 24,000 | 23,797 |
 | Cells as placed, top's own | 14,000 (estimate) | 22,372 (open) |
 | Cells as placed, block | about 206,000 | 212,748 (open) |
