@@ -72,11 +72,14 @@ set hop_repeater        BUFx6f_ASAP7_75t_R
 
 # Each partition input is driven from a buffer at its pin, as the partition's
 # sign-off assumes, and so is each output whose net runs farther than the
-# span below (about 5 fF of wire on M2 to M4 with its loads).
+# span below (about 5 fF of wire on M2 to M4 with its loads) or has more
+# loads than the fan-out below (ten gate inputs of the return path carried
+# 5.7 to 7.0 fF on a net of 5 to 7 um).
 set partition_input_buffer  BUFx12f_ASAP7_75t_L
 set partition_input_driver  BUFx6f_ASAP7_75t_L
 set partition_output_buffer BUFx4_ASAP7_75t_R
 set partition_output_span   15.0
+set partition_output_fanout 4
 set partition_pin_offset    1.0
 
 # ----------------------------------------------------------------------------

@@ -76,10 +76,13 @@ puts "Place: [llength $pass_buffers] pass_in port buffers taken out"
 # The partition is signed off with a buffer driving each input at its pin and
 # a light load on each output. Every input therefore gets its own buffer at
 # the pin, as does every output whose net runs farther than
-# partition_output_span. A buffer's edge slows with its input's, so each
-# input buffer is driven by a second one beside it, which sharpens the long
-# net's edge. The buffers and their short nets are held, so that no later
-# repair lengthens those nets or puts a cell on them.
+# partition_output_span or has more loads than partition_output_fanout. A
+# buffer's edge slows with its input's, so each input buffer is driven by a
+# second one beside it, which sharpens the long net's edge. The buffers and
+# their short nets are held, so that no later repair lengthens those nets or
+# puts a cell on them, and once legalized the buffers keep their places:
+# timing repair moves cells along late paths, held ones too, and after the
+# clock tree had taken pin buffers and drivers up to 50 um from their pins.
 proc pin_location {iterm} {
     global block partition_pin_offset
     lassign [$iterm getAvgXY] found x y
@@ -96,6 +99,19 @@ proc pin_location {iterm} {
 proc net_span {net} {
     set box [$net getTermBBox]
     expr {[ord::dbu_to_microns [$box getDX]] + [ord::dbu_to_microns [$box getDY]]}
+}
+
+proc net_loads {net driver} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {$load ne $driver && [$load isInputSignal]} {
+            lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+    }
+    foreach load [$net getBTerms] {
+        lappend loads [$load getName]
+    }
+    return $loads
 }
 
 set held_cells {}
@@ -129,16 +145,9 @@ foreach inst [$block getInsts] {
                     lappend held_cells [[$other getInst] getName]
                 }
             }
-        } elseif {[$iterm isOutputSignal] && [net_span $net] > $partition_output_span} {
-            set loads {}
-            foreach load [$net getITerms] {
-                if {$load ne $iterm && [$load isInputSignal]} {
-                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
-                }
-            }
-            foreach load [$net getBTerms] {
-                lappend loads [$load getName]
-            }
+        } elseif {[$iterm isOutputSignal] && ([net_span $net] > $partition_output_span
+                                               || [llength [net_loads $net $iterm]] > $partition_output_fanout)} {
+            set loads [net_loads $net $iterm]
             insert_buffer -buffer_cell $partition_output_buffer -load_pins [string map {\\ {}} $loads] \
                 -buffer_name partition_output_${instance}_$name -net_name partition_output_${instance}_$name \
                 -location [pin_location $iterm]
@@ -159,6 +168,9 @@ set_dont_touch $held_cells
 set_dont_touch $held_nets
 puts "Place: [llength $held_cells] partition pin buffers and drivers on [llength $held_nets] held nets"
 detailed_placement
+foreach cell $held_cells {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
 
 with_hops_held {
     repair_design
