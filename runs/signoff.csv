@@ -1,18 +1,18 @@
 name,figure,value
 dunefield_prach,bench_occasion_cycles,47971
-dunefield_prach,cell_area_um2,3899.06
+dunefield_prach,cell_area_um2,3912.79
 dunefield_prach,core_area_um2,18275.3
 dunefield_prach,die_area_um2,130223
 dunefield_prach,excepted_endpoints,144
 dunefield_prach,exceptions,5
-dunefield_prach,hold_slack_ns,0.006581
+dunefield_prach,hold_slack_ns,0.005184
 dunefield_prach,multicycles,3
 dunefield_prach,period_ns,0.888
-dunefield_prach,power_mw,209.513
-dunefield_prach,setup_slack_ns,0.059022
+dunefield_prach,power_mw,209.649
+dunefield_prach,setup_slack_ns,0.049284
 dunefield_prach,synth_cells,16133
 dunefield_prach,timed_endpoints,30342
-dunefield_prach,wire_length_um,435505
+dunefield_prach,wire_length_um,436005
 dunefield_prach_eco,bench_occasion_cycles,27878
 dunefield_prach_eco,cell_area_um2,5093.14
 dunefield_prach_eco,core_area_um2,21729.4
