@@ -174,7 +174,7 @@ at SS and from the clock pin of ``u_covariance_memory_1`` at FF. The hold
 after the fix equals the partition's sign-off (+0.6 ps). The register is
 not the sign-off's (``u_sample_loader.u_rounding.product_re[12]`` at SS,
 ``u_eigen_engine.imaginary_mantissa[2][4]`` at FF). At SS the two lie
-0.016 and 0.025 ps from laypnr's mean, closer than the two timers agree on
+0.016 and 0.025 ps from the router's mean, closer than the two timers agree on
 arrivals (section 7).
 
 5. Seen to fail on a bad input
@@ -183,7 +183,7 @@ arrivals (section 7).
 Each changed check was given a bad input once, with the following results.
 
 - A flat run at func SS with the partition's SPEF read under
-  ``u_partition_1`` twice and never under ``u_partition_0`` (laypnr on
+  ``u_partition_1`` twice and never under ``u_partition_0`` (the router's timer on
   ``scripts/check_flat.tcl`` with that CHECK_SPEFS, then
   ``scripts/check_flat.py``) failed with exit 1::
 
@@ -216,7 +216,7 @@ Each changed check was given a bad input once, with the following results.
 ============
 
 Each sign-off run took 101 to 104 s with 4 threads. A reference session
-took 1.6 s and a flat run 7 to 8 s in laypnr. The checks before the fix
+took 1.6 s and a flat run 7 to 8 s in the router's timer. The checks before the fix
 took 1 min 58 s, and the seven targets after it 2 min 8 s, most of it in
 the noise margins and the glitch estimate.
 
@@ -232,21 +232,21 @@ the noise margins and the glitch estimate.
 - The register is picked on arrivals that match to a few hundredths of a
   picosecond. At the top the first and second candidates lie 0.017 ps
   apart at SS and 0.019 ps at FF (``centre_stage[171]`` and
-  ``centre_stage[190]``), so laypnr and the sign-off could part on another
+  ``centre_stage[190]``), so the router's timer and the sign-off could part on another
   layout. Release 2.3's layout showed such a parting (section 8), and the
   checks now take the sign-off's own register on sign-off layouts.
 - With ``CHECKS_TIMER="sta -no_splash -exit"`` the reference sessions read
   the sign-off's setup and hold exactly and picked the same register, and
-  the flat setup at func SS read +28.6 ps against laypnr's +20.0 ps. On
-  ``u_sample_loader.u_rounding.product_re[7]`` laypnr times the rising
+  the flat setup at func SS read +28.6 ps against the router's +20.0 ps. On
+  ``u_sample_loader.u_rounding.product_re[7]`` the router's timer times the rising
   path 20 ps slower than OpenSTA (AO32x1 ``_3018_`` at a 165 ps input slew,
   96.4 against 79.9 ps), and the partition's sign-off reads that end at
   +38.4 ps. A like difference puts the partition's eigen_data[32] output
-  at +2.8 ps in laypnr and +20.4 ps in the sign-off. The flat ports
+  at +2.8 ps in the router's timer and +20.4 ps in the sign-off. The flat ports
   section of ``check_flat.tcl`` stops in sta (``pin objects do not have a
   instance property``), so sta gave no figures beyond the slack. In sta
   the top view's setup bound at coupling x2 read +61.4 ps, its grounded
-  figure, against laypnr's +9.4 ps. That was not followed up.
+  figure, against the router's +9.4 ps. That was not followed up.
 - The top's layout failed the sign-off's hold (-1.4 ps at FF), and the
   crosstalk estimate fails on its glitch count (252 nets at SS, 185 at FF),
   as before the fix. Neither is a fault of the checks.
