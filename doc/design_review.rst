@@ -27,7 +27,8 @@ extracted wires, on trial R21J. Rows Y1 to Y3 come from working release
 2.2 against the standard's preamble definition (3GPP TS 38.211, section
 6.3.3.1), against the front end's slowest stated rate with eight detections,
 and against the order in which the sign-off reads parasitics and
-constraints.
+constraints. Row Y4 comes from tracing release 2.3's partition pin misses
+through its stage databases.
 
 Each row names the bench run (``+test=NAME`` of the top testbench), the model
 test in ``tests/test_model.py`` or the flow result that covers it. A run
@@ -560,3 +561,17 @@ following table.
        fails on a loaded net without parasitics.
      - check-flat and check-crosstalk, each seen to fail on a bad input
        (run R26); figures on release 2.3's layout in run R28
+   * - Y4
+     - Release 2.3's layout missed the partition's assumed transition at
+       two inputs (8.7 ps at FF against 6.9 ps) and its 5 fF load at three
+       eigen_valid outputs (up to 7.0 fF). Timing repair after the clock
+       tree moves cells along late paths, held ones too, and had taken pin
+       buffers and drivers up to 50 um from their pins; the eigen_valid
+       nets spanned under 15 um but fanned out to ten gates. Every sign-off
+       run passed, since the sign-off times the partition by its views.
+     - moderate
+     - Pin buffers, drivers and load buffers are fixed in place once
+       legalised, and an output also takes a load buffer for more than
+       four loads (specification, section 2.5).
+     - check-budgets (failed on release 2.3's layout in run R28, passes on
+       release 2.4's in run R29)

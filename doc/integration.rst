@@ -216,8 +216,8 @@ latency at each corner.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The SoC must therefore deliver core_clk to the
 block's pin earlier than to its own registers that exchange data with the
-block, by the block's mean latency to its port registers (366 ps at SS and
-226 ps at FF in run R28), so that both sides work on the same edge. The
+block, by the block's mean latency to its port registers (367 ps at SS and
+227 ps at FF in run R29), so that both sides work on the same edge. The
 pass-through's north stage is clocked up to 40 ps ahead of that mean.
 
 Inside the block the clock reaches each partition's clock pin through the
@@ -281,9 +281,9 @@ scan_out   out   36    south   chain outputs
 
 Chains 0 to 3 belong to the spine and chains ``4p + 4`` to ``4p + 7`` to
 ``u_partition_p``, and no chain crosses a partition boundary. In release
-2.0 a partition's chain holds 850 flops. In release 2.3 the spine's chains 0
-and 2 hold 1,402 flops and chains 1 and 3 hold 1,403 (scan shift check of
-run R28), against 1,374 and 1,375 in releases 2.1 and 2.2. Release
+2.0 a partition's chain holds 850 flops. In releases 2.3 and 2.4 the spine's
+chains 0 and 2 hold 1,402 flops and chains 1 and 3 hold 1,403 (scan shift
+check of run R29), against 1,374 and 1,375 in releases 2.1 and 2.2. Release
 1.1's partition chains held 1,570 flops and its spine chains 1,785 to 1,815,
 so a test program for release 1.1 must be regenerated. The scan flops have only an
 inverting output, so each chain inverts its data once for every flop in it.
@@ -311,8 +311,8 @@ and are estimates.
 ======================== ============== ====================================
 Item                     Power at TT    Source
 ======================== ============== ====================================
-One partition            23.09 mW       partition sign-off, run R28
-Whole block              209.51 mW      top sign-off, run R28, each partition
+One partition            23.09 mW       partition sign-off, run R29
+Whole block              209.65 mW      top sign-off, run R29, each partition
                                         at its own run's figure
 SRAMs, whole block       136 mW         80 instances at 1.5 or 2.5 mW
 ======================== ============== ====================================
@@ -353,15 +353,14 @@ scan_out                                    out   shift   -80 ps       3.5 ns
 
 .. include:: partition_budgets.rst
 
-Release 2.3's layout misses these limits at five pins (``make check-budgets``
-of run R28). The inputs u_partition_0/config_root[4] and
-u_partition_7/candidate_bin[0] see 7.5 and 8.7 ps at FF against 6.7 and 6.9
-ps, because the slew repair's BUFx2 that feeds their pin drivers stands
-about 50 um away. The eigen_valid outputs of u_partition_1, 3 and 5 carry
-5.7 to 7.0 fF against 5 fF, because their nets are shorter than the span
-at which layout adds a load buffer yet fan out to ten return-path gates. The
-partition's own timing at those pins was therefore not shown for the
-placed context.
+Release 2.4's layout meets these limits at every pin of the eight
+partitions (``make check-budgets`` of run R29): input transitions reach 4.4
+ps at FF against limits of 6.7 ps and more, and output loads 3.0 fF against
+5 fF. Inside the block each input pin is driven by a BUFx12f beside it, fed
+by a BUFx6f, and each output whose net spans over 15 um or has more than
+four loads is loaded by a BUFx4; these cells are fixed in place once
+legalised. An output without a load buffer is not held, so a later layout
+change could add loads to it; the check shows that.
 
 10. What was not checked
 ========================
@@ -374,7 +373,7 @@ Item                             Extent
 ================================ =============================================
 DRC                              on the sign-off command's sampled windows only
                                  (36 of 144 in the partition, 270 of 1,350 in
-                                 the block, run R28); the rest of each die was not run
+                                 the block, run R29); the rest of each die was not run
                                  through the deck
 SRAM timing                      typical views only, derated at SS and FF, so
                                  every path through an SRAM is an estimate
@@ -425,6 +424,8 @@ Release Commit  Run   Change
                       TS 38.211, the preamble found during the eigen phase,
                       slowest ingress rate 2.35 cycles a word; new top layout,
                       release 2.0's partition
+2.4     d3d9bd8 R29   partition pin cells fixed in place, a load buffer also by
+                      fan-out; release 2.3's RTL, ports, die and partition
 ======= ======= ===== ==========================================================
 
 Release 1.1 adds a configured noise floor to the detection rule. Bits [20:16]
@@ -550,4 +551,27 @@ Crosstalk           the 65 ingress wires behind the north-edge port buffers
                     are routed at double spacing; the top meets its own
                     delay bound, and the glitch estimate still fails
                     (section 10)
+=================== ==========================================================
+
+Release 2.4 changes the top's layout alone. Its RTL, function, ports, pin
+positions and die are release 2.3's, and so are the partition's RTL,
+netlist, layout and views. What changes for an integrator is listed in the
+following table.
+
+=================== ==========================================================
+Item                Change in release 2.4
+=================== ==========================================================
+Outline and pins    none: the same die, pin names, layers and positions
+Partition           none: release 2.0's views and layout (final DEF MD5
+                    8f292d21...); inside the block every partition pin now
+                    sees the transition and load that the partition's own
+                    sign-off assumes (section 9)
+Timing model        new Liberty views of the block from release 2.4's
+                    layout; the port budgets are unchanged and met
+Power and supply    209.65 mW for the block in place of 209.51 mW (section
+                    8); the same bump array
+Scan                the same 36 chains, ports and lengths (the order of the
+                    flops in each chain was not compared)
+Crosstalk           the top meets its own delay bound; the glitch estimate
+                    still fails (section 10)
 =================== ==========================================================

@@ -418,6 +418,23 @@ partition pin buffers 1,145 and the port buffers 702. Release 2.2's first
 release runs (R22 and R23) had two rounds of the bound repair, with the
 factors read one at a time and no hold cell moved, and 22,655 cells.
 
+2.5 Release 2.4 of the top
+--------------------------
+
+Release 2.4 changes the top's placement script alone. Release 2.3's layout
+missed the partition's assumed pin transition at two inputs (8.7 ps at FF
+against 6.9 ps) and its 5 fF output load at three eigen_valid outputs (up
+to 7.0 fF). Timing repair after the clock tree moves cells along late
+paths, held ones too, and had taken pin buffers and drivers up to 50 um
+from their pins, so that a BUFx12f drove 33 um of wire to its pin. The
+eigen_valid nets spanned under 15 um but fanned out to ten gates. Each pin
+buffer, driver and load buffer is now fixed (FIRM) once legalised, and an
+output also takes its load buffer when its net has more than four loads
+(``partition_output_fanout``). The fan-out rule adds three buffers (1,148
+pin cells). The top then places 22,265 cells of its own, and the block
+8 x 23,797 + 22,265 = 212,641 (run R29), and every partition pin meets its
+transition and load (section 4; the integration notes, section 9).
+
 3. Occasion schedule and throughput
 ===================================
 
@@ -1053,43 +1070,43 @@ timer takes no factor under 0, so the speed-up at FF was not probed.
 10.5 Results
 ------------
 
-The estimate on the sign-off extractions of releases 2.0 to 2.3 is given
+The estimate on the sign-off extractions of releases 2.0 to 2.4 is given
 in the following table, in ps for the bounds with the failing endpoints in
 brackets, and as nets over the noise margin for the glitch estimate. R23 is
 release 2.2's second release run, whose layout was replaced (section 10.6);
-R25 is release 2.2 and R28 release 2.3. From release 2.3 the port delays of
+R25 is release 2.2, R28 release 2.3 and R29 release 2.4. From release 2.3 the port delays of
 every run count from the sign-off's own reference register (the design
 review, row Y3); the earlier figures counted from registers picked before
 the parasitics were read. Shift mode meets both bounds with over 0.9 ns of
 setup slack and the same hold slack as func in each release.
 
-======================================== ============ ============= ============ ============ ============
-Figure                                   2.0 (R18)    2.1 (R20)     R23          2.2 (R25)    2.3 (R28)
-======================================== ============ ============= ============ ============ ============
-Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)    +13.6        +6.6
-Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3         +3.2         +4.0
-Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)    +13.6        +6.6
-Hold bound, flat, FF                     +5.5         +1.4          +1.3         +3.2         +4.0
-Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386    268 / 212    327 / 240
-======================================== ============ ============= ============ ============ ============
+======================================== ============ ============= ============ ============ ============ ============
+Figure                                   2.0 (R18)    2.1 (R20)     R23          2.2 (R25)    2.3 (R28)    2.4 (R29)
+======================================== ============ ============= ============ ============ ============ ============
+Setup bound, top, SS, coupling x2        +24.7        -127.2 (70)   -28.7 (4)    +13.6        +6.6         +8.6
+Hold bound, top, FF, coupling x0         +5.5         -14.8 (84)    +1.3         +3.2         +4.0         +5.0
+Setup bound, flat, SS                    +19.9        -124.5 (70)   -33.3 (4)    +13.6        +6.6         +8.6
+Hold bound, flat, FF                     +5.5         +1.4          +1.3         +3.2         +4.0         +5.0
+Glitch, nets over margin, SS / FF        293 / 175    211 / 153     444 / 386    268 / 212    327 / 240    295 / 260
+======================================== ============ ============= ============ ============ ============ ============
 
 The nets over the margin at SS are given by class in the following table.
 
-======================================== ============ ============= ============ ============
-Class                                    2.0 (R18)    2.1 (R20)     2.2 (R25)    2.3 (R28)
-======================================== ============ ============= ============ ============
-Pass-through hops and ports              239          132           164          191
-Ingress fan-out to the partitions        17           6             48           49
-Candidate broadcast                      2            2             9            16
-Power/eigen return path                  3            20            20           39
-Report path                              1            12            9            13
-Scan chains and scan_en                  28           39            17           19
-Reset                                    0            0             1            0
-Clock                                    0            0             0            0
-Not classed                              3            -             -            -
-Of these, wires over partitions          0            0             0            -
-Total                                    293          211           268          327
-======================================== ============ ============= ============ ============
+======================================== ============ ============= ============ ============ ============
+Class                                    2.0 (R18)    2.1 (R20)     2.2 (R25)    2.3 (R28)    2.4 (R29)
+======================================== ============ ============= ============ ============ ============
+Pass-through hops and ports              239          132           164          191          153
+Ingress fan-out to the partitions        17           6             48           49           56
+Candidate broadcast                      2            2             9            16           19
+Power/eigen return path                  3            20            20           39           25
+Report path                              1            12            9            13           16
+Scan chains and scan_en                  28           39            17           19           26
+Reset                                    0            0             1            0            0
+Clock                                    0            0             0            0            0
+Not classed                              3            -             -            -            -
+Of these, wires over partitions          0            0             0            -            0
+Total                                    293          211           268          327          295
+======================================== ============ ============= ============ ============ ============
 
 The router's crosstalk cures in release 2.0 bought the delay bound, at
 5,738 buffers. They did not keep the glitch estimate under its margin,
@@ -1191,3 +1208,18 @@ ingress wires meets the bound at +6.6 ps. The glitch count at SS rose from
 268 to 327 nets, mostly on the pass-through (191) and the return path (39).
 The top places 22,372 cells of its own (1,841 hold cells, 1,713 of them on
 the pass-through), and the block 8 x 23,797 + 22,372 = 212,748 (run R28).
+
+10.8 Release 2.4
+----------------
+
+Release 2.4 fixes the partition pin cells in place (section 2.5) and
+changes nothing else. Its bounds are +8.6 ps for setup and +5.0 ps for
+hold, at the top and flat, and 295 nets at SS and 260 at FF are over the
+margin, against 327 and 240 in release 2.3 (run R29). Of the 295 at SS
+about half (150) are driven by BUFx2 cells, 53 by BUFx6f hop repeaters and
+47 by INVx1 and INVx2 cells. Counted at 2.74 on every coupling (section
+10.4), the top misses setup at SS by 76.2 ps on 112 endpoints, the worst on
+u_partition_7/sample_valid through the ingress fan-out and on the
+detector's state register (a probe of run R29's sign-off layout with the
+check's script, not part of ``make checks``), where release 2.2 missed by
+48.6 ps on 60.

@@ -77,6 +77,10 @@ R28D   dunefield_prach  sign-off (9) +59.0      0        +6.6      0         -  
 R28    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
 R28    dunefield_prach  sign-off     +59.0      0        +6.6      0         0     3,899
 R28    both, flat       own checks   +20.0      0        +6.2      -         -     30,636 (5)
+R29A   dunefield_prach  sign-off (9) +49.3      0        +5.2      0         -     -
+R29    prach_partition  sign-off     +7.7       0        +0.6      0         0     3,342
+R29    dunefield_prach  sign-off     +49.3      0        +5.2      0         0     3,913
+R29    both, flat       own checks   +20.0      0        +5.2      -         -     30,650 (5)
 ====== ================ ============ ========== ======== ========= ========= ===== =============
 
 (1) the synthesis estimate before sizing. (2) with the memories.
@@ -159,6 +163,10 @@ the windows that the deck ran.
   2.3 RTL.
 - ``r28_release.rst``: release 2.3's trial layouts (hold cell moves out of
   the stage bands, spaced ingress wires) and its release run at one commit.
+- ``r29_release.rst``: release 2.4, the partition pin cells that timing
+  repair had moved from their pins, the trial layout that fixes them in
+  place, the release run at one commit and a probe of the crosstalk bound at
+  a factor of 2.74.
 
 3. RTL freeze
 =============
