@@ -235,9 +235,8 @@ model (`check-picker`), the partition's flow through global placement with
 its floorplan check, its equivalence proof and early sign-off, the top's
 early sign-off on its synthesized netlist, and the check that the top's
 bump feed points match the bump array. The two levels' sign-off runs and the
-layout chain go side by side; a clean clone of commit ff2a512 with an empty
-HOME passed it in 837 s on an otherwise idle machine (1,139 s at 545c3e1
-beside the release run R28). `make signoff` builds every
+layout chain go side by side; a clean clone of commit 2fcf64f with an empty
+HOME passed it in 717 s on an otherwise idle machine (837 s at ff2a512). `make signoff` builds every
 level from a clean checkout to GDS, runs the sign-off command on the
 partition and the top, and runs the project's own checks on both levels'
 sign-off layouts (`make -k checks`); `make handoff` builds the hand-off views and their manifest in
