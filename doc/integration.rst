@@ -25,9 +25,7 @@ delivers one ingress word a cycle, with eight detections (run R27), against
 27,878 in release 1.1. It meets the specification's 48,000 cycles while the
 front end delivers an occasion's 8,898 words at no less than one word every
 2.35 cycles on average, whatever the data (one every 3.26 cycles in release
-1.1). The SoC must hold the front end to that rate. Up to release 2.2 the
-detection of preambles at high bins added up to about 1,830 cycles, so the
-2.32 cycles a word stated then was not enough.
+1.1). The SoC must hold the front end to that rate.
 
 The die is 265.734 x 490.050 um, fixed at release 2.0's RTL freeze from the
 partition outline of 112.860 x 112.860 um (the specification, section 5.3).

@@ -465,53 +465,43 @@ Measured at one word a cycle                     27,878 (R14) 36,282 (R15) 35,96
 ================================================ ============ ============ ============
 
 The release 2.0 and 2.3 figures come from the merged RTL in the top
-testbench. Their load ends four cycles earlier because the loader's pipeline
-is shorter, and the spine's picker and detector save 57 cycles between them,
-which the estimate leaves out. The eigen phase takes the same 15,287 cycles
-on every occasion, because nothing in it depends on the data.
+testbench. Their load ends four cycles earlier than release 1.1's because the
+loader's pipeline is shorter. The eigen phase takes the same 15,287 cycles on
+every occasion, because nothing in it depends on the data. The totals are
+estimates summed from the phases; the measured row is the figure, and the
+difference between the two is not broken down by phase.
 
-Up to release 2.2 the detector found each detection's preamble after the
-last eigenvalue beat by sweeping the bins from 0 up to the detection's bin,
-one bin a cycle, which no phase of the schedule counted. Eight detections
-near bin 255 added about 1,830 cycles to an occasion, and release 2.2's RTL
-took 37,793 cycles on the occasions of run R27 at one word a cycle. From
-release 2.3 the detector finds the eight slots' preambles while the eigen
-phase runs, because the candidate bins and the zone width are known from the
-noise estimate on, about 15,000 cycles before the eigenvalues. The search
-takes at most 255 cycles a slot (the interface specification, section 5.7,
-gives the mapping), and the detector waits for it before its first slot, so
-the pass after the eigenvalues takes one cycle a slot whatever the data. The
-release 2.0 measurement (36,282) held such sweeps for its detections. The
-release 2.3 figure is measured on three occasions of eight detections each,
-at zone widths 55 and 13 and with most peaks at bins 199 to 255, and is the
-same on each of them within one cycle.
+The detector finds the eight slots' preambles while the eigen phase runs,
+because the candidate bins and the zone width are known from the noise
+estimate on, about 15,000 cycles before the eigenvalues. The search takes at
+most 255 cycles a slot (the interface specification, section 5.7, gives the
+mapping). The detector waits for it before its first slot and then takes one
+cycle a slot whatever the data. The release 2.3 figure is measured on three
+occasions of eight detections each, at zone widths 55 and 13 and with most
+peaks at bins 199 to 255, and is the same on each of them within one cycle.
 
 One stage of the inverse FFT takes 1,040 cycles with one unit (1,024
 butterflies and 16 cycles of drain). A butterfly needs two reads and two
 writes of one single-port profile memory. Interleaved over the eight
 memories, one unit uses half of each memory's cycles and two units use all
-of them, so a third unit would gain nothing. The measured figure exceeds the
-sum of the phases by 47 cycles, which are the spine's pipeline stages and
-the router's word handling.
+of them, so a third unit would gain nothing.
 
 Cycles per occasion are counted between the acceptance of the opening words
-of consecutive occasions in a sustained workload, with the report port always
-ready, and the figure is the largest such interval. The phases other than
-the load take 27,878 - 8,898 = 18,980 cycles of release 1.1's measured occasion, so an
-occasion met 48,000 cycles while the front end delivered the 8,898 words at
-no less than one word every 3.26 cycles on average. In release 2.3 the other
-phases take 35,961 - 8,898 = 27,063 cycles with eight detections, which
-leaves 20,937 cycles for the load, or one word every 2.353 cycles. The
-stated slowest rate is one word every 2.35 cycles on average, for which
-27,063 + 8,898 x 2.35 = 47,973 cycles. The top testbench's run
+of consecutive occasions in a sustained workload, with the report port
+always ready, and the figure is the largest such interval. The phases other
+than the load take 27,878 - 8,898 = 18,980 cycles of release 1.1's measured
+occasion, so an occasion met 48,000 cycles while the front end delivered the
+8,898 words at no less than one word every 3.26 cycles on average. In
+release 2.3 the other phases take 35,961 - 8,898 = 27,063 cycles with eight
+detections, which leaves 20,937 cycles for the load, or one word every 2.353
+cycles. The stated slowest rate is one word every 2.35 cycles on average,
+for which 27,063 + 8,898 x 2.35 = 47,973 cycles. The top testbench's run
 test=workload delivers its words at exactly that mean rate
 (``+word_cycles=2.35``) and measures 47,971 cycles between opening words
 (``bench_occasion_cycles``), against 48,060 at 2.36 cycles a word (run R27).
-Release 2.0's statement of 2.32 cycles a word (from 20,616 / 8,898 = 2.3169,
-rounded up) did not hold its own sum, and with the detector's sweep release
-2.2 took 49,536 cycles at that rate. A 0.5 ms slot holds 562,500 cycles,
-which is 20 occasions of release 1.1 and 15 of release 2.3 at one word a
-cycle, against the 8 needed for two carriers.
+A 0.5 ms slot holds 562,500 cycles, which is 20 occasions of release 1.1 and
+15 of release 2.3 at one word a cycle, against the 8 needed for two
+carriers.
 
 4. Timing
 =========
